@@ -1,0 +1,374 @@
+Interface of the timing-window evaluator cluster
+=================================================
+
+This note gives what is seen at the ports and registers of ``twe_cluster`` and
+of its hardened tile ``twe_tile``. A testbench can be written from it alone.
+Times are in cycles of ``clk`` unless ``host_clk`` is named. Edges are counted
+from the instruction fetch (edge 1), as in the pipeline table of the plan.
+
+Data formats
+------------
+
+Net (24 bits), as held in a state bank and as carried by ``cfg_wdata`` and
+``cfg_rdata``:
+
+========  ======================================================
+bits      field
+========  ======================================================
+23:22     value: 00 zero, 01 one, 10 X, 11 Z
+21:11     window min (earliest arrival), 0 to 2047
+10:0      window max (latest arrival), 0 to 2047
+========  ======================================================
+
+A window is empty when min is greater than max. The empty window written by an
+evaluation is [2047, 0].
+
+Instruction word (64 bits, one per tile and slot in the instruction SRAM):
+
+========  ======================================================
+bits      field
+========  ======================================================
+0         eval: the slot evaluates a gate
+1         check_capture
+2         check_glitch
+18:3      truth table, bit ``3 + m`` is the output for minterm m,
+          where m = {in3, in2, in1, in0}
+24:19     out_index: home-bank entry written, and the entry that an
+          import writes in its bank
+56:25     input slot k (k = 0 to 3) at bits 25+8k to 32+8k:
+          index at the low six bits, bank at the high two
+58:57     import_bank: 0 none, 1 to 3 the bank written
+61:59     import_source: tile whose result is imported
+63:62     reserved, written as zero
+========  ======================================================
+
+Delay word (128 bits, one per tile and slot in the delay SRAM). Pin k uses
+bits 32k to 32k+31:
+
+========  ======================================================
+bits      field (within the pin's 32 bits)
+========  ======================================================
+7:0       rise min
+15:8      rise max
+23:16     fall min
+31:24     fall max
+========  ======================================================
+
+Hazard record (64 bits), as written in a log and sent to the host:
+
+========  ======================================================
+bits      field
+========  ======================================================
+63:48     pass count of the slot's issue
+47:45     tile
+44:37     slot
+36:31     net index (out_index)
+30:27     capture-edge flags, bit 27 for edge time 0
+26        glitch flag
+25:24     output value
+23:13     output window min
+12:2      output window max
+1:0       reserved, zero
+========  ======================================================
+
+The tile's ``hz_record[42:0]`` is bits 44:2 of this record.
+
+Evaluation
+----------
+
+Each eval slot reads four input nets (pins 0 to 3) and computes one output
+net. The rules below are exact, and the reference model follows them.
+
+* Pin value. Z is read as X.
+* Output value. The minterms consistent with the pin values are those whose
+  bit k equals pin k's value where that value is 0 or 1. If the truth table
+  gives the same bit for all of them, that bit is the output; otherwise the
+  output is X.
+* Dependence. Pin k is a dependence of the truth table when some minterm m
+  has ``tt[m] != tt[m ^ (1 << k)]``.
+* Taking part. Pin k takes part when it is a dependence and its input window
+  is not empty (min at most max).
+* Pin windows. For a taking-part pin, rise = [in_min + rise_min,
+  in_max + rise_max] and fall = [in_min + fall_min, in_max + fall_max]. Each
+  sum saturates at 2047.
+* Output window. For output 1, min over the taking-part pins of the rise
+  minimum and max of the rise maximum; for output 0 the same with fall; for X
+  the minimum of both minima and the maximum of both maxima. With no pin
+  taking part the output window is [2047, 0].
+* Capture hazard. Flag j (j = 0 to 3) is set when check_capture is set, the
+  output window is not empty, and capture edge time j lies in
+  [out_min, out_max], ends included.
+* Glitch hazard. With check_glitch set and at least one taking-part pin, let
+  L be the largest input min and E the smallest input max over the
+  taking-part pins, both taken from the input windows before the pin delays.
+  The glitch flag is set when L - E is greater than the tile's glitch
+  threshold (L - E taken as a signed number).
+* A hazard record is produced for an eval slot when any flag is set.
+
+Worked example for the glitch rule: pin 0 [100, 110] with every delay 40, pin 1
+[130, 140] with every delay 10, truth table AND of pins 0 and 1, threshold 10.
+L = 130, E = 110, L - E = 20 > 10, so the glitch flag is set, although both
+delayed windows are [140, 150].
+
+Program rules kept by the compiler
+-----------------------------------
+
+The hardware has no bypass and no interlock. The compiler keeps these rules,
+counted in issued slots (a slot issued later in time, including across the
+wrap from end slot to start slot into the next pass):
+
+* A net written to bank 0 by slot s can be read from slot s+3 on.
+* A net imported by slot s can be read from slot s+5 on.
+* No slot from s+1 to s+2 reads a bank-0 entry that slot s writes, and no
+  slot from s+1 to s+4 reads an entry that slot s imports into. Without this
+  rule the value read would depend on whether issue stalled between the two
+  slots.
+* An import in slot s takes the result that the source tile produced in the
+  same slot s. The source must be in the run mask and evaluate in that slot,
+  otherwise nothing is written.
+* An import whose source is the importing tile itself is no import.
+* Input indices are below BANK_DEPTH (32).
+
+Tile ports (``twe_tile``)
+-------------------------
+
+Every signal port is registered inside the tile next to its pin.
+
+===================  ====  =====  =========================================
+port                 dir   width  meaning
+===================  ====  =====  =========================================
+clk                  in    1      core clock
+rst_n                in    1      synchronous reset, active low
+issue_valid          in    1      a slot is issued this cycle
+issue_slot           in    8      its slot number
+issue_instr          in    64     its instruction word
+issue_delay_valid    in    1      the delay word of the slot issued one
+                                  cycle earlier, present for eval slots
+issue_delay          in    128    that delay word
+xin_valid            in    1      an import arrives for the slot issued five
+                                  cycles earlier
+xin_value            in    2      imported value
+xin_min, xin_max     in    11     imported window
+xout_valid           out   1      this tile's result of an eval slot
+xout_value           out   2      result value
+xout_min, xout_max   out   11     result window
+hz_valid             out   1      a hazard record is presented
+hz_record            out   43     bits 44:2 of the hazard record
+cfg_valid            in    1      access request, held until cfg_rvalid
+cfg_write            in    1      1 write, 0 read
+cfg_addr             in    9      tile address, see below
+cfg_wdata            in    24     write data
+cfg_rvalid           out   1      one-cycle pulse: the access is done
+cfg_rdata            out   24     read data (zero for a write)
+ctl_run              in    1      the top may issue; high in every cycle in
+                                  which issue_valid is high
+ctl_busy             out   1      a slot or an access is in progress
+scan_en              in    1      scan shift enable
+scan_in, scan_out    in/out 8     scan chains (stitched after synthesis)
+===================  ====  =====  =========================================
+
+Slot timing at the tile, for a slot fetched at edge 1: issue_valid, issue_slot
+and issue_instr are registered at edge 2; issue_delay_valid and issue_delay at
+edge 3; the home write, xout and hz are registered at edge 5; xin is
+registered at edge 6 and written into the bank named by the slot's
+import_bank at the slot's out_index at edge 7.
+
+Tile address map (``cfg_addr``):
+
+=============  ======  ======================================================
+address        access  meaning
+=============  ======  ======================================================
+0x000-0x0FF    RW      state entry: bits 7:6 bank, bits 5:0 index. An index at
+                       or above BANK_DEPTH reads zero and ignores writes.
+0x100-0x103    RW      capture edge time 0 to 3 (bits 10:0), reset 0
+0x104          RW      glitch threshold (bits 10:0), reset 0
+0x105          RO      BANK_DEPTH
+others         RW      read zero, writes ignored
+=============  ======  ======================================================
+
+Access protocol: the top drives cfg_write, cfg_addr and cfg_wdata with
+cfg_valid, holds them until it samples cfg_rvalid, then lowers cfg_valid for at
+least one cycle before the next access. The tile performs each access once.
+State entries are written and read only while the tile is idle (the top
+refuses them while the cluster runs); registers 0x100 to 0x105 may be read at
+any time.
+
+Whole-tile clock gate: the tile's clock runs in a cycle when rst_n is low,
+ctl_run is high, cfg_valid is high, or the tile's pipeline or access logic
+holds work. A stopped tile therefore still answers an access and still
+resets.
+
+Cluster ports (``twe_cluster``)
+-------------------------------
+
+=====================  ====  =====  ========  =================================
+port                   dir   width  clock     meaning
+=====================  ====  =====  ========  =================================
+clk                    in    1                core clock, 850 MHz
+host_clk               in    1                host link clock, 625 MHz,
+                                              asynchronous to clk
+rst_n                  in    1      async     core reset, active low
+host_rst_n             in    1      async     host link reset, active low
+host_rx_valid          in    1      host_clk  a packet beat is offered
+host_rx_data           in    128    host_clk  the beat
+host_rx_ready          out   1      host_clk  the beat is taken when valid and
+                                              ready are both high
+host_tx_valid          out   1      host_clk  a packet beat is offered
+host_tx_data           out   128    host_clk  the beat
+host_tx_ready          in    1      host_clk  the host takes it
+nbr_stop_req_in        in    1      clk       a neighbour asks this cluster to
+                                              stop
+nbr_stop_ack_out       out   1      clk       this cluster has drained
+nbr_stop_req_out       out   1      clk       this cluster asks its neighbour
+                                              to stop
+nbr_stop_ack_in        in    1      clk       the neighbour has drained
+scan_en                in    1                scan shift enable
+scan_in, scan_out      in/out 10              chains 0 to 7 on clk, 8 and 9 on
+                                              host_clk
+=====================  ====  =====  ========  =================================
+
+Host packets
+------------
+
+Every beat in either direction is one whole packet. Request beats:
+
+=========  ==============================================================
+bits       field
+=========  ==============================================================
+127:120    opcode
+119:117    tile
+115:108    slot or register address (cfg address for tile access at
+           116:108)
+103:96     tag, returned in the response
+63:0       data
+others     zero
+=========  ==============================================================
+
+===========  =======  ========================================================
+opcode       name     action
+===========  =======  ========================================================
+0x01         IWRITE   write data to the tile's instruction SRAM at slot
+0x02         DWRLO    hold data as bits 63:0 of the tile's delay word at slot
+0x03         DWRHI    if the held half is for the same tile and slot, write
+                      {data, held half} to the delay SRAM at slot; otherwise
+                      nothing is written and the response is an error. Either
+                      way the held half is released.
+0x04         TWRITE   tile access write: cfg address 116:108, data 23:0
+0x05         TREAD    tile access read; the response data 23:0 is cfg_rdata
+0x06         RWRITE   cluster register write, address 115:108, data 31:0
+0x07         RREAD    cluster register read; response data 31:0
+0x08         START    start issue from the next slot
+0x09         STOP     stop issue at the next slot boundary
+===========  =======  ========================================================
+
+Every request beat receives exactly one response beat, in request order:
+
+=========  ==============================================================
+bits       field
+=========  ==============================================================
+127:120    0x80 done, 0x81 refused
+119:112    the request's opcode
+103:96     the request's tag
+63:0       read data for TREAD and RREAD, the reason for a refusal, else
+           zero
+=========  ==============================================================
+
+Refusal reasons: 1 the cluster is busy, 2 unknown opcode, 3 the first half of
+a delay word is missing. While the cluster is busy (STATUS bit 1), IWRITE,
+DWRLO, DWRHI, TWRITE, RWRITE (except to NBR_CTRL), a TREAD of a
+state entry, and START are refused. RREAD and a TREAD of a tile register are
+done at any time. STOP is always done.
+
+A hazard beat carries 0x82 at 127:120 and the record at 63:0. Hazard beats and
+response beats interleave in any order.
+
+Cluster registers
+-----------------
+
+==========  ============  ======  ===========================================
+address     name          access  meaning
+==========  ============  ======  ===========================================
+0x00        CONFIG        RO      7:0 BANK_DEPTH, 11:8 number of tiles (8)
+0x01        STATUS        RO      0 run command set, 1 busy, 2 stopped by
+                                  neighbour, 3 hazard stall, 4 BIST running,
+                                  5 BIST done, 6 BIST failed,
+                                  7 nbr_stop_ack_in, 8 nbr_stop_req_out
+0x02        START_SLOT    RW      7:0, reset 0
+0x03        END_SLOT      RW      7:0, reset 255
+0x04        RUN_MASK      RW      7:0 one bit per tile, reset 0xFF
+0x05        PASS_LIMIT    RW      15:0, 0 runs until STOP, reset 0
+0x06        PASS_COUNT    RW      15:0 pass of the next slot, reset 0
+0x07        NEXT_SLOT     RW      7:0 slot fetched next, reset 0
+0x09        NBR_CTRL      RW      0 raises nbr_stop_req_out; accepted while
+                                  busy
+0x0A        BIST_CTRL     WO      0 starts the memory BIST
+0x0B        BIST_RESULT   RO      0 done, 1 failed, 6:2 first failing SRAM,
+                                  15:8 its address
+0x0C        HAZARD_COUNT  RO      31:0 records written to the logs
+0x0D        PERF          RO      31:0 eval slots issued, summed over the
+                                  tiles; 63:32 cycles in which the run
+                                  command was set. Both wrap, and clear only
+                                  on core reset.
+==========  ============  ======  ===========================================
+
+Register reads return 32 bits in data 31:0, except PERF, which returns 64.
+
+Busy (STATUS bit 1) is high while the run command is set, any slot is in
+flight, any tile reports ctl_busy, or the BIST runs.
+
+Run control
+-----------
+
+* START sets the run command. Issue then proceeds one slot a cycle in every
+  tile of RUN_MASK, from NEXT_SLOT up to END_SLOT, then from START_SLOT with
+  PASS_COUNT one higher.
+* When the slot at END_SLOT is issued and PASS_LIMIT is not zero and the new
+  PASS_COUNT equals PASS_LIMIT, the run command clears after that slot.
+* STOP clears the run command. Issue stops at the next slot boundary in every
+  tile at once; slots in flight finish; busy falls once they have.
+* A later START resumes at NEXT_SLOT, the slot after the last one issued, so
+  same-slot imports stay paired.
+* Issue pauses, without clearing the run command, while nbr_stop_req_in is
+  high, while the hazard reservation holds, and while the BIST runs.
+* Hazard reservation: issue pauses when, for some tile, the records in its
+  hazard FIFO plus its check-flagged slots in flight plus one could exceed
+  eight. No record is ever lost.
+
+Neighbour handshake
+-------------------
+
+Both directions are four-phase. Only NBR_CTRL bit 0 raises nbr_stop_req_out;
+a received request is never passed on. On nbr_stop_req_in high the cluster
+pauses issue and raises nbr_stop_ack_out once no slot is in flight. The
+acknowledge falls after nbr_stop_req_in falls, and issue resumes then if the
+run command is still set. The host reads nbr_stop_ack_in in STATUS bit 7.
+
+Hazard logs
+-----------
+
+Records enter an eight-entry FIFO per tile, tagged with the pass count and
+the tile. A round-robin arbiter writes one record a cycle into the log being
+filled. The two logs are used in turn: when the log being drained is empty and
+the log being filled holds records, they swap. The drained log's records are
+sent to the host in the order written. Order between tiles' records of one
+cycle is the arbiter's and is free for the testbench.
+
+Resets
+------
+
+``rst_n`` and ``host_rst_n`` are each synchronised in their own domain. Each
+must be held low for at least 8 cycles of its own clock.
+
+* Core reset alone clears all core state: run control, registers, tiles (by
+  a registered reset per tile), hazard FIFOs, logs, BIST, decoder and packer,
+  and both FIFOs of the host link on both sides. SRAM contents are kept.
+* Host reset alone clears both FIFOs of the host link on both sides, the
+  decoder, the packer, the log drain and the logs' fill counts and ownership.
+  Records still in the logs are discarded. Run control, the tiles and the
+  registers keep running. A tile access that has started completes before
+  the decoder is reset, and its response is dropped.
+* During either reset, and until both sides of the link are out of reset,
+  host_rx_ready and host_tx_valid are low. No stale FIFO entry is executed or
+  sent after a reset.
+* The first beat offered after host_rx_ready rises is taken and answered
+  normally.
