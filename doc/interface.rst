@@ -129,6 +129,10 @@ wrap from end slot to start slot into the next pass):
 * An import whose source is the importing tile itself is no import.
 * Input indices are below BANK_DEPTH (32).
 
+The distance and overwrite rules concern only the pins that the truth table
+depends on. A pin that it does not depend on may name any entry below
+BANK_DEPTH.
+
 Tile ports (``twe_tile``)
 -------------------------
 
@@ -299,8 +303,8 @@ address     name          access  meaning
 0x05        PASS_LIMIT    RW      15:0, 0 runs until STOP, reset 0
 0x06        PASS_COUNT    RW      15:0 pass of the next slot, reset 0
 0x07        NEXT_SLOT     RW      7:0 slot fetched next, reset 0
-0x09        NBR_CTRL      RW      0 raises nbr_stop_req_out; accepted while
-                                  busy
+0x09        NBR_CTRL      RW      0 raises nbr_stop_req_out, reset 0;
+                                  accepted while busy
 0x0A        BIST_CTRL     WO      0 starts the memory BIST
 0x0B        BIST_RESULT   RO      0 done, 1 failed, 6:2 first failing SRAM,
                                   15:8 its address
@@ -342,6 +346,8 @@ a received request is never passed on. On nbr_stop_req_in high the cluster
 pauses issue and raises nbr_stop_ack_out once no slot is in flight. The
 acknowledge falls after nbr_stop_req_in falls, and issue resumes then if the
 run command is still set. The host reads nbr_stop_ack_in in STATUS bit 7.
+Both outputs are low during core reset. A request held high through a core
+reset is acknowledged normally once the reset has ended.
 
 Hazard logs
 -----------

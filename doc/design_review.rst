@@ -1,0 +1,188 @@
+Design review
+=============
+
+The cluster plan was reviewed before design work by working concrete cases
+through it, from the requirements and the plan alone. DR-1 to DR-8 are the
+faults that this review showed. DR-9 to DR-13 come from a second reading of
+the plan against the interface note (*Interface of the timing-window
+evaluator cluster*). Each fix is now in the plan or the interface note.
+
+A row's status stays planned until its covering run has passed. Bench runs
+are those of the plan, section Verification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 17 6
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR-1
+     - Whole-tile clock gate shut through reset and host access. At power-up
+       ``ctl_run`` is low and the pipeline is unknown, so the root gate passes
+       no edge, no tile register sees its synchronous reset, and ``hz_valid``
+       and the other control outputs stay X. With the cluster stopped and
+       every tile gated, the ``cfg_valid`` of a state unload reaches an
+       unclocked port register and ``cfg_rvalid`` never rises. Registering
+       ``ctl_run`` on the free-running clock instead puts one port register
+       about 130 ps ahead of the gated ones, outside the 59 ps allowed around
+       the mean.
+     - high
+     - The enable is the OR of ``rst_n`` low, ``ctl_run``, ``cfg_valid`` and
+       the tile's own activity, taken from the port inputs without a
+       register, so every port register stays on the gated tree. It is timed
+       as a gating check at the root against the 65% input budget. The top
+       holds ``cfg_valid`` until the access completes.
+     - four-state check after reset, bench runs idle and directed (loads and
+       unloads on a stopped, gated cluster), sign-off clocks at the tile
+     - planned
+   * - DR-2
+     - Neutral unused pins set off the glitch check. An inverter with
+       ``check_glitch`` and three pins at [2047, 0] has a latest earliest
+       arrival of 2047 and an earliest latest arrival of 0, so every gate of
+       fewer than four inputs writes a glitch record and the log throttles
+       issue.
+     - high
+     - A pin takes part only when the truth table depends on it and its
+       window is not empty. The dependence mask comes from the truth table at
+       T0. With no pin taking part the window is empty and no hazard is
+       flagged.
+     - bench run directed (gates of one, two and three inputs with both
+       checks), bench run random on seeds 1 and 2
+     - planned
+   * - DR-3
+     - Four-entry hazard FIFO too small. A record reaches the top's FIFO five
+       edges after its fetch, so six checked slots can be in flight. With four
+       entries a program that checks every slot issues four slots in six
+       cycles, 4.5 billion evaluations a second, and counting only detected
+       hazards instead loses records when the logs are full.
+     - high
+     - Eight entries per tile. Issue pauses when occupancy plus check-flagged
+       slots in flight could exceed the depth. The plan states the record
+       rates under which full rate holds.
+     - bench run workload (``FIGURE evaluations_per_cycle`` at 8.0 with a
+       check flag on every slot), bench run log_backpressure
+     - planned
+   * - DR-4
+     - A reset of one domain cuts a packet of two beats. The core resets alone
+       while the host holds the second beat of a delay write, and the fresh
+       decoder takes that data beat as a header. A host reset alone leaves the
+       first beat in the decoder, which then takes the next header as data.
+     - high
+     - Every beat in either direction is a whole packet. A delay word is
+       written as two half-word packets, and the second writes the SRAM only
+       if the first half for the same tile and slot is held. Decoder, packer
+       and log drain are reset by either domain's reset.
+     - bench run resets (each reset alone in the middle of a delay-word load,
+       first packet after reset checked)
+     - planned
+   * - DR-5
+     - The platform's SRAM models OR each write into the old word, in an
+       array that starts at X. A program load reads back X in every zero bit,
+       a March step w1, w0, r0 fails on a good SRAM, and the second fill of a
+       log returns the OR of two records.
+     - high
+     - The project's own models for both macros (overwrite on write, X on a
+       read while not enabled, corruption on an unknown address), named as
+       the macro models in sign-off. Layout keeps the platform's LEF and
+       Liberty.
+     - bench run bist (passes, then fails with a stuck bit set through a
+       package variable), bench run random on seeds 1 and 2 (program
+       reload)
+     - planned
+   * - DR-6
+     - The window union for an X output needs a third 11-bit compare and
+       select after the two tree levels, about 250 to 300 ps at SS, which
+       takes E2 to about 1,140 ps against about 1,020 ps available.
+     - medium
+     - E2 ends with the rise and fall windows registered. E3 takes the union,
+       the output select and the capture and glitch compares. The home write
+       stays at edge 5.
+     - placed timing of the first tile netlist at SS within 5% of the period,
+       with the E2 and E3 worst paths in its run record, sign-off slack at
+       the tile
+     - planned
+   * - DR-7
+     - Bank 0 takes no state load. A register of the simulated netlist is a
+       net that a tile writes into bank 0 in pass p and reads in pass p + 1,
+       and it needs an initial value there.
+     - medium
+     - State loads and unloads address all four banks.
+     - bench run directed (a counter carried from pass to pass, loaded and
+       unloaded through bank 0)
+     - planned
+   * - DR-8
+     - Spine IR drop against the top's share, under a thinned M7. Each 86 um
+       spine row draws about 10 mW of SRAM power over a 100 um band, and
+       alternating bumps halve each rail's density. The spine alone reaches
+       about 1.9% with bumps as pads and 3.9% as points, against the top's
+       former share of 2.0%, while M7 was spaced wider over that band.
+     - medium
+     - Full M7 pitch over the SRAM columns, the crossbar trunk on M5 in the
+       logic strips, paired M8 and M9 straps under every bump row and column,
+       bumps modelled as pad areas. The split is 0.3% for the tile and 2.1%
+       for the top.
+     - IR run of the cluster floorplan with SRAM powers and real bump
+       sources (next milestone, as it needs the routed grid), sign-off ir at
+       both levels
+     - planned
+   * - DR-9
+     - A pause changes what a slot reads from an entry being overwritten.
+       Slot s writes home entry e at its edge 5 and slot s+1 reads e. Without
+       a pause, s+1 reads the old value. When a hazard or neighbour pause
+       falls between the two slots, s+1 reads the new one. Imports behave
+       alike up to s+4.
+     - high
+     - The entry-overwrite rule of the interface note (section Program rules
+       kept by the compiler). The testbench's program generator keeps it, and
+       the reference model rejects a program that breaks it.
+     - bench run directed
+     - planned
+   * - DR-10
+     - A reset of one domain alone lets the other side use a stale FIFO
+       entry. A core reset clears the core side's read pointer while the host
+       side's write pointer still shows a request, so the fresh decoder
+       executes it. A host reset alike leaves the core side's entries, and a
+       stale response or hazard beat is sent.
+     - high
+     - Reset sequence of the host link. Both sides are blocked, the resetting
+       side waits for the other side's acknowledge through a synchronizer,
+       both pointers are cleared, and the release goes in reverse order.
+     - bench run resets
+     - planned
+   * - DR-11
+     - A host reset alone clears the log drain and the decoder but not the
+       units they serve. A log keeps its fill count and ownership for a drain
+       that restarted, so records are sent twice or the logs never swap. A
+       tile access started before the reset answers a decoder that no longer
+       waits for it.
+     - medium
+     - The logs' fill counts and ownership are cleared with the drain and
+       their records discarded. A started tile access completes before the
+       decoder is reset, and its response is dropped.
+     - bench run resets
+     - planned
+   * - DR-12
+     - Nothing said what raises ``nbr_stop_req_out`` or ends a stop. If a
+       cluster passed a received request on, two neighbours would each keep
+       the other's request high after both hosts released theirs, and
+       neither would resume.
+     - high
+     - Only a host command raises the outgoing request, and a received
+       request is never passed on. Issue resumes when the incoming request
+       falls, unless the host has also stopped the cluster.
+     - bench run neighbour
+     - planned
+   * - DR-13
+     - The glitch check did not say whether arrivals are taken before or
+       after the pin delays. The two readings flag different gates, so the
+       RTL and the reference model could disagree on the same program.
+     - medium
+     - Before the pin delays, on the input windows of the taking-part pins.
+       The interface note gives a worked example that is flagged only under
+       this reading.
+     - bench run directed
+     - planned
