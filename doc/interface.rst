@@ -127,7 +127,8 @@ wrap from end slot to start slot into the next pass):
   same slot s. The source must be in the run mask and evaluate in that slot,
   otherwise nothing is written.
 * An import whose source is the importing tile itself is no import.
-* Input indices are below BANK_DEPTH (32).
+* Input indices are below BANK_DEPTH (48). A read of an index at or above
+  BANK_DEPTH returns value 0 with the window [0, 0].
 
 The distance and overwrite rules concern only the pins that the truth table
 depends on. A pin that it does not depend on may name any entry below
@@ -149,8 +150,8 @@ issue_instr          in    64     its instruction word
 issue_delay_valid    in    1      the delay word of the slot issued one
                                   cycle earlier, present for eval slots
 issue_delay          in    128    that delay word
-xin_valid            in    1      an import arrives for the slot issued five
-                                  cycles earlier
+xin_valid            in    1      an import arrives for the slot whose
+                                  issue_valid was high four cycles earlier
 xin_value            in    2      imported value
 xin_min, xin_max     in    11     imported window
 xout_valid           out   1      this tile's result of an eval slot
@@ -193,9 +194,18 @@ others         RW      read zero, writes ignored
 Access protocol: the top drives cfg_write, cfg_addr and cfg_wdata with
 cfg_valid, holds them until it samples cfg_rvalid, then lowers cfg_valid for at
 least one cycle before the next access. The tile performs each access once.
-State entries are written and read only while the tile is idle (the top
-refuses them while the cluster runs); registers 0x100 to 0x105 may be read at
-any time.
+cfg_rvalid rises at the third edge after cfg_valid is first high at the pin,
+for reads and writes alike; the top must not rely on that latency and waits
+for cfg_rvalid. State entries are written and read only while the tile is
+idle (the top refuses them while the cluster runs); registers 0x100 to 0x105
+may be read at any time. Should a state write meet a home write or an import
+to the same bank in one cycle, the pipeline's write is kept and the state
+write is lost; the top's refusal rules prevent it.
+
+An eval slot is always followed one cycle later by its delay word
+(issue_delay_valid). ctl_busy is high from the edge that registers
+issue_valid until the import-write edge of that slot, and from the edge that
+registers cfg_valid until its registered copy falls.
 
 Whole-tile clock gate: the tile's clock runs in a cycle when rst_n is low,
 ctl_run is high, cfg_valid is high, or the tile's pipeline or access logic

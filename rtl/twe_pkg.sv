@@ -2,7 +2,7 @@
 package twe_pkg;
 
     // SIZES
-    localparam int BANK_DEPTH   = 32;   // nets per state bank
+    localparam int BANK_DEPTH   = 48;   // nets per state bank, set from the first synthesis count
     localparam int TILES        = 8;
     localparam int SLOTS        = 256;
     localparam int WINDOW_BITS  = 11;
