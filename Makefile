@@ -1,0 +1,169 @@
+LEVEL ?= twe_tile
+BUILD := build/$(LEVEL)
+THREADS := 4
+SHELL := /bin/bash
+comma := ,
+.SHELLFLAGS := -eo pipefail -c
+
+# PLATFORM
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_FLAVORS := RVT LVT SLVT
+VT_TAGS := R L SL
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+SS_LIBS := $(foreach vt,$(VT_FLAVORS),\
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+# CELL EXCLUSIONS
+# The smallest drive strengths crowd the pins, as the platform notes. DFFHQx4
+# has no scan twin, and scan flops come only from the scan swap. Clock gates
+# stay usable, since the RTL's wrappers instantiate them and synthesis infers
+# none of its own.
+DONT_USE_COMMON := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+SYNTH_DONT_USE := $(DONT_USE_COMMON) SDF*
+LAYOUT_DONT_USE := $(DONT_USE_COMMON)
+
+# SYNTHESIS
+SYNTH_AIM := 0.85
+
+# LEVELS
+RTL_twe_tile = rtl/twe_pkg.sv rtl/twe_clock_gate.sv rtl/twe_gated_register.sv $(sort $(wildcard rtl/twe_tile*.sv))
+BLACKBOX_twe_tile :=
+MACROS_twe_tile :=
+
+RTL_twe_cluster = rtl/twe_pkg.sv $(filter-out rtl/twe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BLACKBOX_twe_cluster := twe_tile
+MACROS_twe_cluster := fakeram_256x64 fakeram_256x128
+
+CLOCKS_twe_tile := clk
+CLOCKS_twe_cluster := clk host_clk
+
+RTL = $(RTL_$(LEVEL))
+MACRO_LIBS = $(foreach macro,$(MACROS_$(LEVEL)),$(LIB_DIR)/$(macro).lib) \
+    $(foreach block,$(BLACKBOX_$(LEVEL)),$(wildcard build/$(block)/$(block)_ss.lib))
+MACRO_LEFS = $(foreach macro,$(MACROS_$(LEVEL)),$(PLATFORM_DIR)/lef/$(macro).lef) \
+    $(foreach block,$(BLACKBOX_$(LEVEL)),build/$(block)/$(block).lef)
+SDC_FUNC = constraints/$(LEVEL)_func.sdc
+
+# STAGES
+STAGES := floorplan scan grid global repair placed
+INPUT_floorplan = $(BUILD)/synth.v
+INPUT_scan = $(BUILD)/floorplan.odb
+INPUT_grid = $(BUILD)/scan.odb
+INPUT_global = $(BUILD)/grid.odb
+INPUT_repair = $(BUILD)/global.odb
+INPUT_placed = $(BUILD)/repair.odb
+STAGE_SCRIPT = $(firstword $(wildcard flow/$(LEVEL)/$(1).tcl) flow/$(1).tcl)
+STAGE_COMMON = tools/tools.mk flow/stage.tcl flow/lib.tcl flow/$(LEVEL)/setup.tcl $(wildcard $(SDC_FUNC)) $(wildcard tools/hooks/*.tcl)
+
+export FLOW_LEVEL := $(LEVEL)
+export FLOW_BUILD := $(BUILD)
+export FLOW_PLATFORM := $(PLATFORM_DIR)
+export FLOW_TECH_LEF := $(TECH_LEF)
+export FLOW_CELL_LEFS := $(CELL_LEFS)
+export FLOW_LIBS := $(SS_LIBS)
+export FLOW_DONT_USE := $(LAYOUT_DONT_USE)
+export FLOW_MACROS := $(MACROS_$(LEVEL))
+export FLOW_HARDENED := $(BLACKBOX_$(LEVEL))
+export FLOW_MACRO_LEFS = $(MACRO_LEFS)
+LAYOUT_SETTINGS = $(FLOW_PLATFORM) $(FLOW_CELL_LEFS) $(FLOW_LIBS) $(FLOW_DONT_USE) $(FLOW_MACROS) $(FLOW_HARDENED) $(THREADS)
+
+include tools/tools.mk
+
+.PHONY: synth $(STAGES) place equiv early tools_present quick_signoff check_floorplan check_floorplan_faults image ci clean FORCE
+.DELETE_ON_ERROR:
+
+synth: $(BUILD)/synth.v
+$(foreach stage,$(STAGES),$(eval $(stage): $(BUILD)/$(stage).odb))
+place: placed
+
+$(BUILD)/logs $(BUILD)/reports:
+	mkdir -p $@
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the hash of its inputs changes, so a stage
+# runs again only when what it reads has changed, whatever the file dates say.
+define write_stamp
+	@{ sha256sum $(1); echo '$(2)' | sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/synth.hash: FORCE | $(BUILD)/logs $(BUILD)/reports
+	$(call write_stamp,$(RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk,$(SS_LIBS) $(MACRO_LIBS) $(CELL_LEFS) $(SYNTH_DONT_USE) $(SYNTH_AIM) $(BLACKBOX_$(LEVEL)) $(THREADS))
+
+$(BUILD)/synth.v: $(BUILD)/synth.hash
+	$(call run_synth)
+
+define stage_rules
+$(BUILD)/$(1).hash: $(INPUT_$(1)) FORCE | $(BUILD)/logs $(BUILD)/reports
+	$$(call write_stamp,$(INPUT_$(1)) $(STAGE_COMMON) $(call STAGE_SCRIPT,$(1)),$(LAYOUT_SETTINGS))
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).hash
+	$$(call run_stage,$(1),$(INPUT_$(1)))
+endef
+$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
+
+equiv: $(BUILD)/global.odb
+	$(call run_equivalence)
+
+# SIGN-OFF
+# A level that is not placed yet is judged early on its synthesized netlist.
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
+EARLY_twe_tile = placed
+EARLY_twe_cluster = synth
+EARLY_INPUT = $(if $(filter synth,$(EARLY_$(LEVEL))),$(BUILD)/synth.v,$(BUILD)/$(EARLY_$(LEVEL)).def)
+
+early: $(EARLY_$(LEVEL))
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+
+quick_signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/$(LEVEL).quick
+
+# FLOORPLAN CHECK
+CHECK_RUN = CHECK_LEVEL=$(LEVEL) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+FAULTS = $(BUILD)/floorplan_faults
+PLANTED_FAULTS := pins.edge pins.clock settings.top_layer settings.utilization
+
+check_floorplan: $(BUILD)/placed.odb
+	CHECK_DEF=$(BUILD)/placed.def CHECK_SETTINGS=flow/$(LEVEL)/setup.tcl \
+	    $(CHECK_RUN) > $(BUILD)/reports/check_floorplan.log 2>&1 \
+	    || { grep -v '^\[INFO' $(BUILD)/reports/check_floorplan.log; exit 1; }
+	@grep -v '^\[INFO' $(BUILD)/reports/check_floorplan.log
+
+# The check must reject a layout with planted faults, each for its own rule.
+check_floorplan_faults: $(BUILD)/placed.odb
+	tclsh tests/cases/floorplan_faults.tcl $(BUILD)/placed.def flow/$(LEVEL)/setup.tcl $(FAULTS)
+	if CHECK_DEF=$(FAULTS)/placed.def CHECK_SETTINGS=$(FAULTS)/setup.tcl \
+	    $(CHECK_RUN) > $(FAULTS)/check.log 2>&1; then \
+	    echo "floorplan check passed a layout with planted faults"; exit 1; fi
+	for rule in $(PLANTED_FAULTS); do \
+	    grep -q "^FAIL $$rule:" $(FAULTS)/check.log || { echo "planted fault $$rule not found"; exit 1; }; \
+	done
+	@echo "floorplan check rejects the planted faults: $(PLANTED_FAULTS)"
+
+# PICTURE
+image: $(BUILD)/placed.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/placed.def IMAGE_FILE=doc/images/$(LEVEL)_placed.png \
+	    openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD)/logs/image.log 2>&1 \
+	    || { tail $(BUILD)/logs/image.log; exit 1; }
+
+# CONTINUOUS INTEGRATION
+ci: tools_present
+	$(MAKE) quick_signoff LEVEL=twe_tile
+	$(MAKE) quick_signoff LEVEL=twe_cluster
+	$(MAKE) place LEVEL=twe_tile
+	$(MAKE) equiv LEVEL=twe_tile
+	$(MAKE) early LEVEL=twe_tile
+	$(MAKE) synth LEVEL=twe_cluster
+	$(MAKE) early LEVEL=twe_cluster
+	$(MAKE) check_floorplan LEVEL=twe_tile
+	$(MAKE) check_floorplan_faults LEVEL=twe_tile
+
+clean:
+	rm -rf $(BUILD)
