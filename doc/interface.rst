@@ -388,3 +388,21 @@ must be held low for at least 8 cycles of its own clock.
   sent after a reset.
 * The first beat offered after host_rx_ready rises is taken and answered
   normally.
+* Either reset alone starts both sides of the link from any state, so
+  power-up needs only one of them.
+
+Reset timing of the link, in cycles after the later reset pin rises:
+
+=========================================  ==================================
+event                                      at most
+=========================================  ==================================
+link_reset falls (core side open)          19 clk + 11 host_clk cycles
+host ports open (host_rx_ready may rise)   19 clk + 14 host_clk cycles
+=========================================  ==================================
+
+At the nominal clocks the whole sequence takes at most 45 ns. The link
+blocks within 3 host_clk cycles of host_rst_n falling and within 3 clk +
+3 host_clk cycles of rst_n falling; link_reset rises within 3 clk cycles of
+rst_n falling and within 3 host_clk + 3 clk cycles of host_rst_n falling. A
+beat that crosses a host port within that blocking time may be delivered or
+dropped, but never twice and never after the sequence.
