@@ -328,7 +328,15 @@ address     name          access  meaning
 Register reads return 32 bits in data 31:0, except PERF, which returns 64.
 
 Busy (STATUS bit 1) is high while the run command is set, any slot is in
-flight, any tile reports ctl_busy, or the BIST runs.
+flight (for seven cycles after its issue), any tile reports ctl_busy (seen one
+cycle late), or the BIST runs. STATUS bit 2 is high while the neighbour's
+request or this cluster's acknowledge is high. Bit 3 is a registered copy of
+the hazard reservation's pause while the run command is set.
+
+Writes to read-only or unknown addresses are answered done and ignored.
+BIST_CTRL reads zero. A TWRITE response carries zero data. A DWRHI refused
+because the cluster is busy still releases the held half; a refused DWRLO
+leaves the held half as it was.
 
 Run control
 -----------
@@ -338,6 +346,8 @@ Run control
   PASS_COUNT one higher.
 * When the slot at END_SLOT is issued and PASS_LIMIT is not zero and the new
   PASS_COUNT equals PASS_LIMIT, the run command clears after that slot.
+* If NEXT_SLOT lies beyond END_SLOT, the slot counter counts up, wraps from
+  255 to 0 and goes on to END_SLOT.
 * STOP clears the run command. Issue stops at the next slot boundary in every
   tile at once; slots in flight finish; busy falls once they have.
 * A later START resumes at NEXT_SLOT, the slot after the last one issued, so
@@ -345,8 +355,10 @@ Run control
 * Issue pauses, without clearing the run command, while nbr_stop_req_in is
   high, while the hazard reservation holds, and while the BIST runs.
 * Hazard reservation: issue pauses when, for some tile, the records in its
-  hazard FIFO plus its check-flagged slots in flight plus one could exceed
-  eight. No record is ever lost.
+  hazard FIFO plus its check-flagged eval slots in flight plus one could
+  exceed eight. No record is ever lost.
+* BIST_CTRL sets STATUS bit 4 at once, but the march starts only when the
+  hazard FIFOs and both logs are empty, so the host must keep taking beats.
 
 Neighbour handshake
 -------------------
@@ -367,7 +379,11 @@ the tile. A round-robin arbiter writes one record a cycle into the log being
 filled. The two logs are used in turn: when the log being drained is empty and
 the log being filled holds records, they swap. The drained log's records are
 sent to the host in the order written. Order between tiles' records of one
-cycle is the arbiter's and is free for the testbench.
+cycle is the arbiter's and is free for the testbench. When a response and a
+hazard beat both wait, they take turns. HAZARD_COUNT counts a record when it
+is written into a log. During the link reset of a host reset the arbiter
+holds, so records wait in the tile FIFOs and only the logs' contents are
+discarded.
 
 Resets
 ------
