@@ -1,0 +1,110 @@
+{
+  "top": "twe_cluster",
+  "files": [
+    "rtl/twe_pkg.sv",
+    "rtl/twe_async_fifo.sv",
+    "rtl/twe_bist.sv",
+    "rtl/twe_cfg_access.sv",
+    "rtl/twe_clock_gate.sv",
+    "rtl/twe_cluster.sv",
+    "rtl/twe_crossbar.sv",
+    "rtl/twe_decoder.sv",
+    "rtl/twe_fetch.sv",
+    "rtl/twe_gated_register.sv",
+    "rtl/twe_hazard_collect.sv",
+    "rtl/twe_hazard_fifo.sv",
+    "rtl/twe_host_link.sv",
+    "rtl/twe_import_select.sv",
+    "rtl/twe_link_reset.sv",
+    "rtl/twe_log_drain.sv",
+    "rtl/twe_neighbor.sv",
+    "rtl/twe_packer.sv",
+    "rtl/twe_registers.sv",
+    "rtl/twe_sram_256x128.sv",
+    "rtl/twe_sram_256x64.sv",
+    "rtl/twe_sync2.sv",
+    "rtl/twe_tile.sv",
+    "rtl/twe_tile_access.sv",
+    "rtl/twe_tile_bank.sv",
+    "rtl/twe_tile_check.sv",
+    "rtl/twe_tile_read.sv",
+    "rtl/twe_tile_truth.sv",
+    "rtl/twe_tile_window.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "host_clk",
+      "period_ns": 1.6,
+      "target_ns": 1.6
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "host_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "twe_tb",
+    "files": [
+      "tb/twe_bench_pkg.sv",
+      "tb/twe_model_pkg.sv",
+      "tb/twe_program_pkg.sv",
+      "tb/twe_bench_if.sv",
+      "tb/twe_testbench_pkg.sv",
+      "tb/twe_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=two_tiles +seed=1",
+      "+test=idle +seed=2",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=host_stalls +seed=3",
+      "+test=resets +seed=4",
+      "+test=neighbour +seed=5",
+      "+test=log_backpressure +seed=6",
+      "+test=bist +seed=7",
+      "+test=directed +seed=8"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/twe_model_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "twe_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/twe_cluster/setup.tcl",
+    "sdc": [
+      "constraints/twe_cluster_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "throughput_geval_per_s",
+    "claimed": 6.8
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,44 @@
+include = "signoff/twe_cluster.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/twe_cluster/synth.v"
+def = "build/twe_cluster/final.def"
+gds = "build/twe_cluster/final.gds"
+
+# SRAM MACROS
+# The platform's simulation models OR each write into the old word, so both
+# macros simulate with the project's own models, which count their accesses in
+# the testbench package.
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/twe_bench_pkg.sv", "tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# HARDENED TILE
+# The tile's views come from its own build under build/twe_tile/ once it is
+# routed; until then these paths do not exist.
+[[macro]]
+name = "twe_tile"
+lef = "build/twe_tile/twe_tile.lef"
+gds = "build/twe_tile/final.gds"
+lib = { slow = "build/twe_tile/twe_tile_ss.lib", typical = "build/twe_tile/twe_tile_tt.lib", fast = "build/twe_tile/twe_tile_ff.lib" }
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/twe_cluster_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/twe_cluster_shift.sdc"]
+
+# POWER
+# Full load is the workload's steady state, between its two PERF reads.
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
