@@ -68,8 +68,8 @@ set_output_delay {*}$host_side -min 0 $host_scan_out
 # RESETS
 # Both reset pins are asynchronous and enter a two-flop synchronizer in their
 # own domain. The bound keeps the pin-to-synchronizer wire within one period
-# of that domain, and hold is meaningless on a pin with no clock.
-# The input delay of zero only starts the timed path at the pin.
+# of that domain, and hold is meaningless on a pin with no clock. The input
+# delay of zero only starts the timed path at the pin.
 set_input_delay {*}$core_side 0 [get_ports rst_n]
 set_input_delay {*}$host_side 0 [get_ports host_rst_n]
 set_max_delay 1176 -from [get_ports rst_n]

@@ -52,8 +52,8 @@ set_output_delay {*}$core_side -min 0 $core_outputs
 # RESETS
 # Both reset pins are asynchronous and enter a two-flop synchronizer in their
 # own domain. The bound is the functional one, and hold is meaningless on a
-# pin with no clock.
-# The input delay of zero only starts the timed path at the pin.
+# pin with no clock. The input delay of zero only starts the timed path at
+# the pin.
 set_input_delay {*}$core_side 0 [get_ports rst_n]
 set_input_delay {*}$host_side 0 [get_ports host_rst_n]
 set_max_delay 1176 -from [get_ports rst_n]

@@ -27,6 +27,21 @@ lef = "build/twe_tile/twe_tile.lef"
 gds = "build/twe_tile/final.gds"
 lib = { slow = "build/twe_tile/twe_tile_ss.lib", typical = "build/twe_tile/twe_tile_tt.lib", fast = "build/twe_tile/twe_tile_ff.lib" }
 
+# PORT MODEL AND SCAN PORTS
+# The neighbouring logic drives every input through a BUFx2 and loads every
+# output with about 4 fF. The scan ports carry no functional traffic, so in
+# the functional mode they get the shift budget.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 # MODES
 [[mode]]
 name = "func"

@@ -110,7 +110,7 @@ proc place_at {inst x y} {
 }
 
 for {set row 0} {$row < $block(tile_rows)} {incr row} {
-    set west [expr {$row}]
+    set west $row
     set east [expr {2 * $block(tile_rows) - 1 - $row}]
     set y [row_y $row]
     set sram_y [expr {$y + ($tile_height - $dmem_height) / 2}]
