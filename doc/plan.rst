@@ -58,10 +58,13 @@ bank, written by the tile's own results. Banks 1 to 3 take imports. State
 loads and unloads reach all four banks. Every input pin can read any entry of
 any bank, so each pin is a 4 x ``BANK_DEPTH`` to 1 multiplexer of 24 bits.
 
-``BANK_DEPTH`` is 32 and may move from 24 to 48. It sets most of the tile's
-size (about 3,900 registers at 32, of which 3,072 are bank entries), and we
-fix it from the first synthesis as the depth that comes nearest 24,000 placed
-instances. The instruction word keeps one layout over that whole range.
+``BANK_DEPTH`` was planned at 32 and may move from 24 to 48. It sets most of
+the tile's size, and we fixed it from the first synthesis as the depth that
+comes nearest 24,000 placed instances. At 32 the tile synthesized to 13,050
+cells, about half the plan, so we set it to 48 (17,306 cells and 5,259
+registers, of which 4,608 are bank entries; runs twe_tile-synth-1 and
+twe_tile-place-1). The instruction word keeps one layout over that whole
+range.
 
 Top units
 ---------
@@ -250,9 +253,12 @@ own two-flop synchronizer within 3 of its edges (4.8 ns of ``host_clk`` for a
 core reset, 3.5 ns of ``clk`` for a host reset), well inside 8 cycles of
 either clock (9.4 ns and 12.8 ns).
 
-The reset sequence of the host link adds its own length. Its duration,
-N_seq cycles, is the host link's figure and is not yet fixed. Each reset pin
-must then be held low for the larger of 8 cycles of its own clock and N_seq.
+The host link's reset sequence runs on its own once a reset pin has been
+seen, so it does not lengthen the pin's minimum. After the later pin rises,
+``link_reset`` falls within 19 ``clk`` + 11 ``host_clk`` cycles and the host
+ports open within 19 ``clk`` + 14 ``host_clk`` cycles, at most 45 ns at the
+nominal clocks (the interface note, section Resets). The minimum stays 8
+cycles of the reset's own clock.
 
 Floorplan
 ---------
@@ -260,10 +266,9 @@ Floorplan
 Tile outline
 ~~~~~~~~~~~~
 
-The tile's height is set by the row pitch of the spine. A delay SRAM is
-84 um tall, the rows are 86 um apart to leave 2 um between SRAMs, and the
-tile takes 76 um of the pitch with a 10 um channel. The width then follows
-from the cell area at 58% utilization.
+The tile's core is sized from the synthesized cell area at 58%
+utilization, near-square. The plan's first estimate, at a depth of 32, is
+kept below for reference; the tile as built is in the second table.
 
 =================================  =====================================
 item                               figure
@@ -276,11 +281,18 @@ width at 76 um height              5,220 / 76 = 69 um, rounded to 70 um
 outline                            70 x 76 um (5,320 um²)
 =================================  =====================================
 
-These are estimates from the platform's cell areas (scan register 0.365 um²,
-typical two-input gates 0.06 to 0.13 um²). No synthesis has run yet, and we
-will set the width again from the first synthesis count. A cell area from
-3,000 to 3,700 um² fits the 76 um height with a width of 68 to 84 um and the
-tile stays near-square. Outside that range we move ``BANK_DEPTH``.
+At ``BANK_DEPTH`` 48 the tile as built (run twe_tile-place-1) is:
+
+=================================  =====================================
+item                               figure
+=================================  =====================================
+cell area after synthesis          3,158.5 um², before the scan swap
+core at 58%, scan flops counted    77.17 x 83.70 um die
+utilization after placement        61.0%
+=================================  =====================================
+
+The delay SRAM (84 um) still lines up with the 83.7 um tile, and the row
+pitch of the spine grows from 86 um to 93.7 um.
 
 Cluster outline
 ~~~~~~~~~~~~~~~
@@ -304,7 +316,9 @@ total                                       260.16
 
 In the centre column each row stacks the left tile's instruction SRAM (pins
 west) and the right tile's (mirrored, pins east), 2 x 42 = 84 um, so it lines
-up with the delay SRAM of the row.
+up with the delay SRAM of the row. With the 77.17 x 83.70 um tile the
+floorplan as built (run twe_cluster-place-4) is 274.54 x 412.56 um, with
+10 um channels and a 93.7 um row pitch.
 
 From south to north, four SRAM rows of 84 um at an 86 um pitch span
 3 x 86 + 84 = 342 um, and the tile rows inside them span 4 x 76 + 3 x 10 =
@@ -341,8 +355,8 @@ item                                   figure
 signal pins                            376, 188 on M4 and 188 on M6
 pin pitch on each layer                0.384 um (8 M4 tracks, 6 M6 tracks)
 edge used by each layer                188 x 0.384 = 72.2 um
-edge length                            76 um
-left for clock pin and corners         3.8 um
+edge length                            83.7 um (tile as built)
+left for clock pin and corners         11.5 um
 =====================================  ===================================
 
 The M4 and M6 pins are offset by half a pitch.
@@ -685,9 +699,6 @@ Open figures:
 =============================  ============================================
 figure                         source
 =============================  ============================================
-tile cell area and width       first synthesis count, cluster width follows
-``BANK_DEPTH``                 first synthesis, nearest 24,000 instances
-N_seq                          the host link's reset sequence
 power ratios                   power of the final netlist on the bench runs
 SRAM timing                    single-corner model, estimate
 =============================  ============================================
