@@ -30,12 +30,25 @@ define run_synth
 endef
 
 # LAYOUT
+# LAYOUT_CPUS pins a run to a set of cores, as taskset takes them.
 define run_stage
 	@echo "stage $(1)"; FLOW_STAGE=$(1) FLOW_INPUT=$(2) FLOW_HOOKS=tools/hooks \
-	$(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) --no-guess -log $(BUILD)/logs/$(1).log \
+	FLOW_CORNERS='$(call stage_corners,$(1))' FLOW_TREE_BUILT=$(if $(filter $(1),$(TREE_STAGES)),1,0) \
+	$(if $(LAYOUT_CPUS),taskset -c $(LAYOUT_CPUS)) \
+	$(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(call stage_threads,$(1)) --no-guess -log $(BUILD)/logs/$(1).log \
 	--run-record $(BUILD)/logs/$(1).run.json flow/stage.tcl > /dev/null \
 	|| { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
 	@head -12 $(BUILD)/reports/$(1).rpt
+endef
+
+# VIEWS
+# One session a corner, from the final database.
+define run_views
+	@echo "views at $(1)"; FLOW_CORNERS=$(1) FLOW_HOOKS=tools/hooks \
+	$(if $(LAYOUT_CPUS),taskset -c $(LAYOUT_CPUS)) \
+	$(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(ROUTE_THREADS) --no-guess -log $(BUILD)/logs/views_$(1).log \
+	--run-record $(BUILD)/logs/views_$(1).run.json flow/views.tcl > /dev/null \
+	|| { tail -30 $(BUILD)/logs/views_$(1).log; exit 1; }
 endef
 
 # EQUIVALENCE
@@ -43,7 +56,7 @@ endef
 # runs in the real build folder with its inputs one folder below. Scan outputs
 # leave both sides, since only the netlist has chains behind them, and scan
 # enable is held low.
-EQ_NETLIST = $(BUILD)/global.v
+EQ_NETLIST = $(BUILD)/$(EQ_STAGE).v
 EQ_DIR = $(realpath $(BUILD))/eqcheck
 EQ_REMOVED_PORTS := scan_out
 
