@@ -13,12 +13,17 @@ VT_FLAVORS := RVT LVT SLVT
 VT_TAGS := R L SL
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
-SS_LIBS := $(foreach vt,$(VT_FLAVORS),\
-    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+corner_libs = $(foreach vt,$(VT_FLAVORS),\
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SS_LIBS := $(call corner_libs,SS)
+TT_LIBS := $(call corner_libs,TT)
+FF_LIBS := $(call corner_libs,FF)
+GDS_CELLS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # CELL EXCLUSIONS
 # The smallest drive strengths crowd the pins, as the platform notes. DFFHQx4
@@ -27,7 +32,9 @@ SS_LIBS := $(foreach vt,$(VT_FLAVORS),\
 # none of its own.
 DONT_USE_COMMON := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 SYNTH_DONT_USE := $(DONT_USE_COMMON) SDF*
-LAYOUT_DONT_USE := $(DONT_USE_COMMON)
+# The DC clock gates ask 110 to 170 ps of enable setup at SS, against 40 to
+# 60 ps for the others, which the root gate's enable path can't spare.
+LAYOUT_DONT_USE := $(DONT_USE_COMMON) ICG*DC*
 
 # SYNTHESIS
 SYNTH_AIM := 0.85
@@ -37,7 +44,12 @@ RTL_twe_tile = rtl/twe_pkg.sv rtl/twe_clock_gate.sv rtl/twe_gated_register.sv $(
 BLACKBOX_twe_tile :=
 MACROS_twe_tile :=
 
-RTL_twe_cluster = rtl/twe_pkg.sv $(filter-out rtl/twe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The cluster reads the tile as a black box, from its abstract, timing views
+# and chain table, so the tile's RTL stays out. Every cluster stage depends on
+# those views.
+RTL_twe_cluster = rtl/twe_pkg.sv $(filter-out rtl/twe_pkg.sv rtl/twe_tile%,$(sort $(wildcard rtl/*.sv)))
+VIEWS_twe_cluster = build/twe_tile/twe_tile.lef $(foreach corner,ss tt ff,build/twe_tile/twe_tile_$(corner).lib) build/twe_tile/twe_tile.chains
+GDS_BLOCKS_twe_cluster = build/twe_tile/final.gds
 BLACKBOX_twe_cluster := twe_tile
 MACROS_twe_cluster := fakeram_256x64 fakeram_256x128
 
@@ -52,15 +64,29 @@ MACRO_LEFS = $(foreach macro,$(MACROS_$(LEVEL)),$(PLATFORM_DIR)/lef/$(macro).lef
 SDC_FUNC = constraints/$(LEVEL)_func.sdc
 
 # STAGES
-STAGES := floorplan scan grid global repair placed
-INPUT_floorplan = $(BUILD)/synth.v
-INPUT_scan = $(BUILD)/floorplan.odb
-INPUT_grid = $(BUILD)/scan.odb
-INPUT_global = $(BUILD)/grid.odb
-INPUT_repair = $(BUILD)/global.odb
-INPUT_placed = $(BUILD)/repair.odb
+# The tile stitches its chains after global placement and goes on to the
+# routed layout. Stages from the clock tree on are timed at SS and FF, and
+# run at more threads.
+STAGES_twe_tile := floorplan scan grid global chains repair placed cts groute droute final
+STAGES_twe_cluster := floorplan scan grid global chains repair placed cts groute droute final
+STAGES = $(STAGES_$(LEVEL))
+TREE_STAGES := groute droute final
+CORNER_STAGES := cts $(TREE_STAGES)
+ROUTE_THREADS := 8
+LAYOUT_CPUS ?=
+
+previous := synth.v
+define link_stage
+INPUT_$(1) := $$(BUILD)/$$(previous)
+previous := $(1).odb
+endef
+$(foreach stage,$(STAGES),$(eval $(call link_stage,$(stage))))
+
 STAGE_SCRIPT = $(firstword $(wildcard flow/$(LEVEL)/$(1).tcl) flow/$(1).tcl)
-STAGE_COMMON = tools/tools.mk flow/stage.tcl flow/lib.tcl flow/$(LEVEL)/setup.tcl $(wildcard $(SDC_FUNC)) $(wildcard tools/hooks/*.tcl)
+STAGE_COMMON = tools/tools.mk flow/stage.tcl flow/lib.tcl flow/$(LEVEL)/setup.tcl $(wildcard flow/$(LEVEL)/lib.tcl) $(wildcard $(SDC_FUNC)) $(wildcard tools/hooks/*.tcl) $(VIEWS_$(LEVEL))
+stage_threads = $(if $(filter $(1),$(CORNER_STAGES)),$(ROUTE_THREADS),$(THREADS))
+stage_corners = $(if $(filter $(1),$(CORNER_STAGES)),ss ff,ss)
+stage_settings = $(LAYOUT_SETTINGS) $(if $(filter $(1),$(CORNER_STAGES)),$(FF_LIBS) $(ROUTE_THREADS))
 
 export FLOW_LEVEL := $(LEVEL)
 export FLOW_BUILD := $(BUILD)
@@ -68,6 +94,9 @@ export FLOW_PLATFORM := $(PLATFORM_DIR)
 export FLOW_TECH_LEF := $(TECH_LEF)
 export FLOW_CELL_LEFS := $(CELL_LEFS)
 export FLOW_LIBS := $(SS_LIBS)
+export FLOW_LIBS_SS := $(SS_LIBS)
+export FLOW_LIBS_TT := $(TT_LIBS)
+export FLOW_LIBS_FF := $(FF_LIBS)
 export FLOW_DONT_USE := $(LAYOUT_DONT_USE)
 export FLOW_MACROS := $(MACROS_$(LEVEL))
 export FLOW_HARDENED := $(BLACKBOX_$(LEVEL))
@@ -76,12 +105,13 @@ LAYOUT_SETTINGS = $(FLOW_PLATFORM) $(FLOW_CELL_LEFS) $(FLOW_LIBS) $(FLOW_DONT_US
 
 include tools/tools.mk
 
-.PHONY: synth $(STAGES) place equiv early tools_present quick_signoff check_floorplan check_floorplan_faults image ci clean FORCE
+.PHONY: synth $(STAGES) place route gds views equiv early signoff_level tools_present quick_signoff check_floorplan check_floorplan_faults image image_routed ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
 $(foreach stage,$(STAGES),$(eval $(stage): $(BUILD)/$(stage).odb))
 place: placed
+route: droute
 
 $(BUILD)/logs $(BUILD)/reports:
 	mkdir -p $@
@@ -95,26 +125,55 @@ define write_stamp
 endef
 
 $(BUILD)/synth.hash: FORCE | $(BUILD)/logs $(BUILD)/reports
-	$(call write_stamp,$(RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk,$(SS_LIBS) $(MACRO_LIBS) $(CELL_LEFS) $(SYNTH_DONT_USE) $(SYNTH_AIM) $(BLACKBOX_$(LEVEL)) $(THREADS))
+	$(call write_stamp,$(RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk $(VIEWS_$(LEVEL)),$(SS_LIBS) $(MACRO_LIBS) $(CELL_LEFS) $(SYNTH_DONT_USE) $(SYNTH_AIM) $(BLACKBOX_$(LEVEL)) $(THREADS))
 
 $(BUILD)/synth.v: $(BUILD)/synth.hash
 	$(call run_synth)
 
 define stage_rules
 $(BUILD)/$(1).hash: $(INPUT_$(1)) FORCE | $(BUILD)/logs $(BUILD)/reports
-	$$(call write_stamp,$(INPUT_$(1)) $(STAGE_COMMON) $(call STAGE_SCRIPT,$(1)),$(LAYOUT_SETTINGS))
+	$$(call write_stamp,$(INPUT_$(1)) $(STAGE_COMMON) $(call STAGE_SCRIPT,$(1)),$(call stage_settings,$(1)))
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).hash
 	$$(call run_stage,$(1),$(INPUT_$(1)))
 endef
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
 
-equiv: $(BUILD)/global.odb
+# GDS
+# KLayout streams the final DEF with the platform's layer map and puts the
+# library's cell layouts in place of their LEF views.
+GDS_SCRIPT = $(firstword $(wildcard flow/$(LEVEL)/gds.py) flow/gds.py)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb $(GDS_SCRIPT) $(GDS_BLOCKS_$(LEVEL))
+	klayout -b -r $(GDS_SCRIPT) -rd def_file=$(BUILD)/final.def -rd gds_file=$@ -rd lyt=$(LAYER_MAP) \
+	    -rd lefs='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' -rd cells='$(GDS_CELLS)' -rd blocks='$(GDS_BLOCKS_$(LEVEL))' > $(BUILD)/logs/gds.log 2>&1 \
+	    || { tail $(BUILD)/logs/gds.log; exit 1; }
+	@tail -1 $(BUILD)/logs/gds.log
+
+gds: $(BUILD)/final.gds
+
+# VIEWS
+# The abstract and the timing models of a hardened level, for the level above.
+VIEW_CORNERS := ss tt ff
+VIEWS = $(BUILD)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(LEVEL)_$(corner).lib)
+
+$(BUILD)/$(LEVEL)_%.lib: $(BUILD)/final.odb flow/views.tcl flow/lib.tcl $(SDC_FUNC)
+	$(call run_views,$*)
+
+$(BUILD)/$(LEVEL).lef: $(BUILD)/$(LEVEL)_ss.lib
+
+views: $(VIEWS)
+
+# The tile's netlist is proved once its chains are stitched, and any later
+# stage's with EQ_STAGE=NAME.
+EQ_STAGE ?= $(if $(filter chains,$(STAGES)),chains,global)
+
+equiv: $(BUILD)/$(EQ_STAGE).odb
 	$(call run_equivalence)
 
 # SIGN-OFF
 # A level that is not placed yet is judged early on its synthesized netlist.
-SIGNOFF_CONFIG = signoff/$(LEVEL).toml
+SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
 EARLY_twe_tile = placed
 EARLY_twe_cluster = synth
 EARLY_INPUT = $(if $(filter synth,$(EARLY_$(LEVEL))),$(BUILD)/synth.v,$(BUILD)/$(EARLY_$(LEVEL)).def)
@@ -122,13 +181,17 @@ EARLY_INPUT = $(if $(filter synth,$(EARLY_$(LEVEL))),$(BUILD)/synth.v,$(BUILD)/$
 early: $(EARLY_$(LEVEL))
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
+# A whole run on the routed level, which takes 15 to 30 minutes.
+signoff_level: $(BUILD)/final.gds
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(LEVEL)
+
 quick_signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/$(LEVEL).quick
 
 # FLOORPLAN CHECK
 CHECK_RUN = CHECK_LEVEL=$(LEVEL) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 FAULTS = $(BUILD)/floorplan_faults
-PLANTED_FAULTS := pins.edge pins.clock settings.top_layer settings.utilization
+PLANTED_FAULTS := pins.edge pins.clock scan.chains settings.top_layer settings.utilization
 
 check_floorplan: $(BUILD)/placed.odb
 	CHECK_DEF=$(BUILD)/placed.def CHECK_SETTINGS=flow/$(LEVEL)/setup.tcl \
@@ -137,8 +200,11 @@ check_floorplan: $(BUILD)/placed.odb
 	@grep -v '^\[INFO' $(BUILD)/reports/check_floorplan.log
 
 # The check must reject a layout with planted faults, each for its own rule.
+# Besides the faults of the test script, the first scan input found in the
+# DEF is cut from its net, which breaks a chain.
 check_floorplan_faults: $(BUILD)/placed.odb
 	tclsh tests/cases/floorplan_faults.tcl $(BUILD)/placed.def flow/$(LEVEL)/setup.tcl $(FAULTS)
+	sed -i '0,/ ( [^ ()]* SI )/s/ ( [^ ()]* SI )//' $(FAULTS)/placed.def
 	if CHECK_DEF=$(FAULTS)/placed.def CHECK_SETTINGS=$(FAULTS)/setup.tcl \
 	    $(CHECK_RUN) > $(FAULTS)/check.log 2>&1; then \
 	    echo "floorplan check passed a layout with planted faults"; exit 1; fi
@@ -152,6 +218,11 @@ image: $(BUILD)/placed.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/placed.def IMAGE_FILE=doc/images/$(LEVEL)_placed.png \
 	    openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD)/logs/image.log 2>&1 \
 	    || { tail $(BUILD)/logs/image.log; exit 1; }
+
+image_routed: $(BUILD)/final.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/final.def IMAGE_FILE=doc/images/$(LEVEL)_routed.png \
+	    openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD)/logs/image_routed.log 2>&1 \
+	    || { tail $(BUILD)/logs/image_routed.log; exit 1; }
 
 # CONTINUOUS INTEGRATION
 ci: tools_present

@@ -169,7 +169,8 @@ ctl_run              in    1      the top may issue; high in every cycle in
                                   which issue_valid is high
 ctl_busy             out   1      a slot or an access is in progress
 scan_en              in    1      scan shift enable
-scan_in, scan_out    in/out 8     scan chains (stitched after synthesis)
+scan_in, scan_out    in/out 8     eight scan chains, stitched after global
+                                  placement
 ===================  ====  =====  =========================================
 
 Slot timing at the tile, for a slot fetched at edge 1: issue_valid, issue_slot

@@ -5,6 +5,7 @@ set stage $env(FLOW_STAGE)
 set build [file normalize $env(FLOW_BUILD)]
 set platform $env(FLOW_PLATFORM)
 set flow_dir [file dirname [file normalize [info script]]]
+set corners [expr {[info exists env(FLOW_CORNERS)] ? $env(FLOW_CORNERS) : "ss"}]
 
 # SETTINGS
 set block(top) $level
@@ -23,14 +24,21 @@ if {$stage eq "floorplan"} {
     read_db $env(FLOW_INPUT)
     flow::read_liberties
 }
+
+# CONSTRAINTS
+# The router's hook names the checks that end the run before the
+# constraints time anything.
+if {[info exists env(FLOW_HOOKS)] && [file exists $env(FLOW_HOOKS)/stage_begin.tcl]} {
+    source $env(FLOW_HOOKS)/stage_begin.tcl
+}
+if {[info exists env(FLOW_TREE_BUILT)] && $env(FLOW_TREE_BUILT)} {
+    set ::clock_tree_built 1
+}
 flow::read_constraints
 source $platform/setRC.tcl
 set_dont_use $env(FLOW_DONT_USE)
 
 # STAGE
-if {[info exists env(FLOW_HOOKS)] && [file exists $env(FLOW_HOOKS)/stage_begin.tcl]} {
-    source $env(FLOW_HOOKS)/stage_begin.tcl
-}
 if {[file exists $flow_dir/$level/$stage.tcl]} {
     source $flow_dir/$level/$stage.tcl
 } else {
@@ -38,7 +46,11 @@ if {[file exists $flow_dir/$level/$stage.tcl]} {
 }
 
 # RESULTS
+# A stage that extracts parasitics saves its database first and says so,
+# since extraction drops the router's patches.
 flow::report_stage
-write_db $build/$stage.odb
-write_def $build/$stage.def
+if {![info exists results_written]} {
+    write_db $build/$stage.odb
+    write_def $build/$stage.def
+}
 write_verilog -remove_cells [flow::physical_masters] $build/$stage.v

@@ -1,3 +1,9 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 twe_tile-place-1,twe_tile,placed,120.8,0.0,27.0,0.099,not routed,3733.8,ideal clocks; overflow of global placement; standard cell area
 twe_cluster-place-4,twe_cluster,placed,166.0,0.0,29.6,0.0997,not routed,4275.6,ideal clocks; routed tile views; overflow of global placement; standard cell area
+twe_tile-route-1,twe_tile,placed,121.3,0.0,20.3,0.0997,not routed,3736.6,ideal clocks; chains stitched after global placement; standard cell area
+twe_tile-route-1,twe_tile,cts,59.2,0.0,8.9,,not routed,3919.2,placement estimates; worst of SS and FF
+twe_tile-route-1,twe_tile,groute,33.9,0.0,10.3,0,not routed,3950.3,global route estimates; worst of SS and FF
+twe_tile-route-1,twe_tile,final,35.4,0.0,7.8,0,0,3950.3,extracted; filled; worst of SS and FF
+twe_tile-signoff-1,twe_tile,signoff,41.5,0.0,7.5,0,0,3950.3,sign-off FAIL on gatesim (host link assertion in the cluster RTL) and record
+twe_tile-signoff-2,twe_tile,signoff,41.5,0.0,7.5,0,0,3950.3,sign-off with --record; layout unchanged; FAIL on bench (test=resets) with coverage and mutants; gatesim pending

@@ -174,24 +174,33 @@ if {[has_target pin_edge]} {
 # SCAN
 set plain 0
 set scan 0
-set heads 0
 foreach inst [$db_block getInsts] {
     set name [[$inst getMaster] getName]
     if {[string match SDF* $name]} {
         incr scan
-        set si [[$inst findITerm SI] getNet]
-        if {$si ne "NULL" && [llength [$si getBTerms]] > 0} {
-            incr heads
-        }
     } elseif {[string match DFF* $name]} {
         incr plain
     }
 }
 judge scan.flops [expr {$scan > 0 && $plain == 0}] "$scan scan flops, $plain plain flops"
+
+# Chains are traced from each scan input through buffers and inverters.
+source [file dirname [info script]]/../flow/lib.tcl
+set heads 0
+foreach bterm [$db_block getBTerms] {
+    if {[string match {scan_in\[*\]} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+        incr heads [llength [flow::scan_loads [$bterm getNet] 0]]
+    }
+}
 if {$heads == 0} {
     puts "NOTE scan.chains: not stitched yet, [target chains] chains are due"
+} elseif {[catch {flow::trace_chains [target chains]} chains]} {
+    judge scan.chains 0 $chains
 } else {
-    judge scan.chains [expr {$heads == [target chains]}] "$heads chains begin at a scan input, [target chains] are due"
+    set first_stages [expr {[info exists block(sync_first_stages)] ? $block(sync_first_stages) : {}}]
+    set faults [flow::check_chains $chains $first_stages]
+    judge scan.chains [expr {[llength $faults] == 0}] \
+        "[target chains] chains traced from scan_in to scan_out[expr {[llength $faults] ? {: } : {}}][join $faults {, }]"
 }
 
 # ROUTING LAYERS

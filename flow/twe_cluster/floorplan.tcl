@@ -192,7 +192,16 @@ set west_ports [get_ports {nbr_*}]
 set_io_pin_constraint -pin_names $north_ports -region top:[format %.3f-%.3f $spine_x0 $spine_x1]
 set_io_pin_constraint -pin_names $south_ports -region bottom:[format %.3f-%.3f $spine_x0 $spine_x1]
 set_io_pin_constraint -pin_names $west_ports -region left:[format %.3f-%.3f $channel_y0 $channel_y1]
-place_pins -hor_layers $block(pin_hor_layer) -ver_layers $block(pin_ver_layer) -min_distance 2 -min_distance_in_tracks
+# The M5 straps of the grid run to the north and south edges, and a pin on
+# their tracks would sit in the strap, so those stretches stay free of pins.
+set pair_width [expr {2 * $block(m5_width) + $block(m5_spacing)}]
+set excluded {}
+for {set x $block(m5_offset)} {$x < $die_width} {set x [expr {$x + $block(strap_pitch)}]} {
+    set stretch [format %.3f-%.3f [expr {$x - 0.2}] [expr {$x + $pair_width + 0.2}]]
+    lappend excluded -exclude top:$stretch -exclude bottom:$stretch
+}
+place_pins -hor_layers $block(pin_hor_layer) -ver_layers $block(pin_ver_layer) -min_distance 2 -min_distance_in_tracks \
+    {*}$excluded
 
 set placed_count [llength [concat $north_ports $south_ports $west_ports]]
 set signal_count [llength [get_ports * -filter "direction != inout"]]

@@ -22,7 +22,6 @@ set bump_x0 [expr {$die_width / 2 - $columns * $pitch}]
 set bump_y0 [expr {$die_height / 2 - $rows * $pitch}]
 set strap_width $block(bump_strap_width)
 set strap_step $block(bump_strap_step)
-set pair_spacing [expr {$strap_step - $strap_width}]
 
 set channel [open $build/bumps.csv w]
 puts $channel "net,x_um,y_um"
@@ -41,19 +40,22 @@ close $channel
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $block(strap_pitch) -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width $block(m5_width) -spacing $block(m5_spacing) -pitch $block(strap_pitch) \
+    -offset $block(m5_offset)
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $block(strap_pitch) -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $block(m7_pitch) -offset 1.0
 
-# Under each bump line the straps alternate VDD, VSS, VDD, VSS at a fixed
-# step, centred on the line and all within the bump's pad.
-set first [expr {-($block(bump_pairs) * 2 - 1) * $strap_step / 2 - $strap_width / 2}]
-for {set pair 0} {$pair < $block(bump_pairs)} {incr pair} {
-    set shift [expr {$first + 2 * $pair * $strap_step}]
-    add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $pair_spacing -pitch $pitch \
-        -offset [expr {$bump_y0 + $shift}]
-    add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $pair_spacing -pitch $pitch \
-        -offset [expr {$bump_x0 + $shift}]
+# Under each bump line the straps alternate VSS, VDD, VSS, VDD at a fixed
+# step, centred on the line and all within the bump's pad. Each strap is
+# drawn for its own net: drawn in pairs, the tool kept one VSS strap of the
+# three under each line.
+set count [expr {2 * $block(bump_pairs)}]
+set first [expr {-($count - 1) * $strap_step / 2}]
+for {set strap 0} {$strap < $count} {incr strap} {
+    set net [expr {$strap % 2 ? "VDD" : "VSS"}]
+    set shift [expr {$first + $strap * $strap_step}]
+    add_pdn_stripe -grid core -layer M8 -width $strap_width -pitch $pitch -offset [expr {$bump_y0 + $shift}] -nets $net
+    add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $pitch -offset [expr {$bump_x0 + $shift}] -nets $net
 }
 
 # Default via arrays between M6 and M9 break the cut spacing rules of the

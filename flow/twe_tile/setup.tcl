@@ -10,6 +10,7 @@ set block(tap_distance) 25
 set block(min_layer) M2
 set block(max_layer) M6
 set block(clock_layers) M4-M6
+set block(route_adjustment) 0.25         ;# share of each layer's tracks kept from global routing
 
 # GRID
 # M5 straps at half the platform's pitch keep the tile's own drop under its
@@ -27,3 +28,33 @@ set block(stage_paths) {
     E2 {-to e2_*}
     E3 {-from e2_*}
 }
+
+# SCAN
+set block(scan_chains) 8
+set block(sync_first_stages) {*.meta$*}   ;# first register of the synchronizer wrapper
+
+# CLOCK TREE
+# The tree below the root gate sets how late the port registers are clocked
+# against the gate, and so the time left for its enable path.
+set block(clock_wire_layer) M5
+set block(clock_buffers) {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set block(clock_root_buffer) BUFx12f_ASAP7_75t_R
+set block(clock_skew) 30                 ;# ps, half the port window of 5% of the period
+set block(clock_cluster) 24              ;# registers under one leaf buffer, at most
+
+# The root gate's enable arrives late, since the port budget counts from the
+# registers' mean clock arrival. An SLVT gate asks about 40 ps of setup, the
+# RVT gates up to 75.
+set block(clock_root_gate) {u_root_gate.u_icg ICGx5_ASAP7_75t_SL}
+set block(broadcast_inputs) {rst_n scan_en}   ;# reach every register, not port paths
+
+# REPAIR AFTER THE TREE
+# After the tree the flow lifts the case analysis on scan_en and times it for
+# hold only, so that the chains get hold repair and scan_en a buffer tree.
+# Its setup counts in the shift mode alone, at 10 ns.
+set block(free_after_tree) {scan_en}
+set block(setup_margin) 20               ;# ps
+set block(hold_margin) 5                 ;# ps, on top of the 8 ps hold uncertainty
+
+# FINISH
+set block(fillers) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,37 @@
+set_routing_layers -signal $block(min_layer)-$block(max_layer) -clock $block(clock_layers)
+
+# ROOT GATE
+lassign $block(clock_root_gate) gate master
+set root_gate [[ord::get_db_block] findInst $gate]
+$root_gate swapMaster [[ord::get_db] findMaster $master]
+set_dont_touch [get_cells $gate]
+
+# CLOCK TREE
+# Clock wires are estimated as M5, where the tree runs, and not at the
+# platform's mean of all layers, which is three times as resistive.
+set_wire_rc -clock -layer $block(clock_wire_layer)
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $block(clock_buffers) -root_buf $block(clock_root_buffer) \
+    -max_skew $block(clock_skew) -sink_clustering_size $block(clock_cluster)
+
+# PORT DELAYS FROM THE TREE
+set ::clock_tree_built 1
+flow::read_constraints
+estimate_parasitics -placement
+
+# SCAN ENABLE
+# The port buffer that the repair before the tree left out under case
+# analysis, and the buffer tree behind it.
+buffer_ports -inputs
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin $block(setup_margin)
+repair_timing -hold -hold_margin $block(hold_margin)
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+flow::report_port_skew

@@ -1,0 +1,18 @@
+set_routing_layers -signal $block(min_layer)-$block(max_layer) -clock $block(clock_layers)
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment $block(min_layer)-$block(max_layer) $block(route_adjustment)
+global_route -congestion_report_file $build/reports/congestion.rpt
+estimate_parasitics -global_routing
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $block(setup_margin)
+repair_timing -hold -hold_margin $block(hold_margin)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt
+estimate_parasitics -global_routing
+check_antennas -report_file $build/reports/groute_antennas.rpt
+flow::report_port_skew

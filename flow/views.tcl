@@ -1,0 +1,50 @@
+source [file dirname [info script]]/lib.tcl
+
+set level $env(FLOW_LEVEL)
+set stage views
+set build [file normalize $env(FLOW_BUILD)]
+set platform $env(FLOW_PLATFORM)
+set flow_dir [file dirname [file normalize [info script]]]
+set corner $env(FLOW_CORNERS)
+set corners [list $corner]
+
+# SETTINGS
+set block(top) $level
+set block(sdc) [list constraints/${level}_func.sdc]
+set block(macros) $env(FLOW_MACROS)
+set block(hardened) $env(FLOW_HARDENED)
+source $flow_dir/$level/setup.tcl
+
+# DESIGN AT ONE CORNER
+# Each corner's view is written in a session of its own. With several corners
+# loaded, every view would get the slow corner's clock to output.
+read_db $build/final.odb
+flow::read_liberties
+if {[info exists env(FLOW_HOOKS)] && [file exists $env(FLOW_HOOKS)/stage_begin.tcl]} {
+    source $env(FLOW_HOOKS)/stage_begin.tcl
+}
+
+# CONSTRAINTS WITHOUT DRIVING CELLS
+# The model would count the driving cell of the clock port into every arc,
+# and the top drives the pins itself.
+file mkdir $build/views
+set sdc_file $build/views/[file tail [lindex $block(sdc) 0]]
+set source [open [lindex $block(sdc) 0]]
+set target [open $sdc_file w]
+while {[gets $source line] >= 0} {
+    if {![string match "set_driving_cell *" [string trim $line]]} {
+        puts $target $line
+    }
+}
+close $source
+close $target
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform/setRC.tcl
+
+# VIEWS
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
+if {$corner eq "ss"} {
+    write_abstract_lef -bloat_occupied_layers $build/$level.lef
+}

@@ -1,0 +1,21 @@
+name,figure,value
+twe_tile,bench_cycles,15388
+twe_tile,bench_evaluations_per_cycle,8
+twe_tile,bench_idle_end_ns,3662
+twe_tile,bench_idle_start_ns,79.6
+twe_tile,bench_two_tiles_end_ns,10196.2
+twe_tile,bench_two_tiles_start_ns,7582.3
+twe_tile,bench_workload_end_ns,10196.2
+twe_tile,bench_workload_start_ns,7582.3
+twe_tile,cell_area_um2,3950.29
+twe_tile,core_area_um2,6115.99
+twe_tile,die_area_um2,6458.79
+twe_tile,excepted_endpoints,0
+twe_tile,exceptions,2
+twe_tile,hold_slack_ns,0.007516
+twe_tile,period_ns,1.176
+twe_tile,power_mw,0.872787
+twe_tile,setup_slack_ns,0.041484
+twe_tile,synth_cells,17306
+twe_tile,timed_endpoints,21642
+twe_tile,wire_length_um,204697
