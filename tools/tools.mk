@@ -3,6 +3,10 @@ SYNTH_TOOL := gatesyn
 LAYOUT_TOOL := laypnr
 EQUIVALENCE_TOOL := eqcheck
 SIMULATOR := poppy
+
+# SIMULATION OF THE PROJECT'S CHECKS
+# Compiles SIM_FILES with SIM_TOP as the top and exits non-zero on an error.
+SIMULATE = $(SIMULATOR) sim -f $(SIM_FILES) --top $(SIM_TOP) --threads 2 $(SIM_ARGS) > $(SIM_LOG) 2>&1
 SYNTH_SCRIPT := tools/synth.tcl
 
 # SYNTHESIS
