@@ -104,6 +104,7 @@ export FLOW_MACRO_LEFS = $(MACRO_LEFS)
 LAYOUT_SETTINGS = $(FLOW_PLATFORM) $(FLOW_CELL_LEFS) $(FLOW_LIBS) $(FLOW_DONT_USE) $(FLOW_MACROS) $(FLOW_HARDENED) $(THREADS)
 
 include tools/tools.mk
+include scripts/checks.mk
 
 .PHONY: synth $(STAGES) place route gds views equiv early signoff_level tools_present quick_signoff check_floorplan check_floorplan_faults image image_routed ci clean FORCE
 .DELETE_ON_ERROR:

@@ -1,0 +1,235 @@
+# PROJECT CHECKS
+CHECKS_OUT ?= $(BUILD)/checks
+FAULTS_OUT ?= $(CHECKS_OUT)/faults
+CHECK_PYTHON := python3 -B
+CHECK_OPENROAD := openroad -no_init -no_splash -exit
+
+# A level is judged on its newest layout from placement on, and the scan
+# shift on its newest netlist with stitched chains. The newest file is taken
+# rather than the last stage, because a stage rerun leaves the later stages
+# of the previous run behind.
+LAYOUT_CHECK_STAGES := placed cts groute droute final
+SCAN_CHECK_STAGES := chains repair placed cts groute droute final
+stage_files = $(wildcard $(foreach stage,$(2),build/$(1)/$(stage).$(3)))
+latest = $(if $(call stage_files,$(1),$(2),$(3)),$(firstword $(shell ls -t $(call stage_files,$(1),$(2),$(3)))))
+
+TILE_DEF = $(call latest,twe_tile,$(LAYOUT_CHECK_STAGES),def)
+CLUSTER_DEF = $(call latest,twe_cluster,$(LAYOUT_CHECK_STAGES),def)
+LEVEL_DESIGN = $(or $(call latest,$(LEVEL),$(LAYOUT_CHECK_STAGES),def),$(wildcard $(BUILD)/synth.v))
+CLUSTER_MACRO_LEFS = $(foreach macro,$(MACROS_twe_cluster),$(PLATFORM_DIR)/lef/$(macro).lef) build/twe_tile/twe_tile.lef
+
+SCAN_CHAINS_twe_tile := 8
+SCAN_CHAINS_twe_cluster := 10
+SCAN_NETLIST = $(call latest,$(LEVEL),$(SCAN_CHECK_STAGES),v)
+KIT_MODELS = $(filter-out %_SEQ_%,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+
+# Simulations run through the simulator recipe of tools/, which compiles the
+# file list SIM_FILES with SIM_TOP as its top, passes the plusargs SIM_ARGS,
+# writes SIM_LOG and fails on an error.
+SIMULATE ?=
+SIM_TOP ?=
+SIM_FILES ?=
+SIM_ARGS ?=
+SIM_LOG ?=
+
+.PHONY: checks check_slvt check_instances check_utilization check_channels check_latency check_scan check_faults
+
+# RESULT LINES
+# Every check prints lines of the form "CHECK name: PASS|FAIL figure limit".
+# It passes only when it exits 0 and prints a PASS line and no FAIL line, and
+# its whole output stays in its log.
+define run_check
+	@mkdir -p $(dir $(2))
+	@if { $(3); } > $(2) 2>&1; then status=0; else status=1; fi; \
+	grep '^CHECK ' $(2) || echo "CHECK $(1): FAIL not measured: no result in $(2)"; \
+	grep -q '^CHECK .*: PASS ' $(2) && ! grep -q '^CHECK .*: FAIL' $(2) && [ $$status = 0 ]
+endef
+
+# A bad input passes its test only when the check measures it and fails.
+define expect_failure
+	@mkdir -p $(dir $(2))
+	@if { $(3); } > $(2) 2>&1; then status=0; else status=1; fi; \
+	result=$$(grep '^CHECK .*: FAIL ' $(2) | grep -v ': FAIL not measured' | head -1 || true); \
+	if [ $$status = 1 ] && [ -n "$$result" ]; then \
+	    echo "CHECK fault.$(1): PASS rejected, $${result#CHECK }"; \
+	else \
+	    echo "CHECK fault.$(1): FAIL no measured failure on the bad input, see $(2)"; exit 1; \
+	fi
+endef
+
+require_simulator = $(if $(strip $(SIMULATE)),true,echo "CHECK $(1): FAIL not measured: no simulator recipe (SIMULATE)"; false)
+
+# The simulator's log holds the result lines, and is shown whatever the
+# simulator's exit code.
+SIMULATE_AND_SHOW = ( $(SIMULATE) || { cat $(SIM_LOG); exit 1; }; cat $(SIM_LOG) )
+
+checks: check_slvt check_instances $(if $(filter twe_tile,$(LEVEL)),check_utilization check_scan,check_channels check_latency check_power)
+
+# SLVT SHARE
+slvt_run = $(CHECK_PYTHON) scripts/checks/slvt.py --level $(1) --lef $(CELL_LEFS) $(wildcard $(MACRO_LEFS)) --design
+
+check_slvt:
+	$(call run_check,$(LEVEL).slvt_share,$(CHECKS_OUT)/slvt.log,$(call slvt_run,$(LEVEL)) $(or $(LEVEL_DESIGN),$(BUILD)/placed.def))
+
+# INSTANCE COUNTS
+INSTANCES_RUN = $(CHECK_PYTHON) scripts/checks/instances.py --lef $(CELL_LEFS) $(wildcard $(CLUSTER_MACRO_LEFS)) --tile-def
+
+check_instances:
+	$(call run_check,$(LEVEL).instances,$(CHECKS_OUT)/instances.log,$(INSTANCES_RUN) $(or $(TILE_DEF),build/twe_tile/placed.def) \
+	    $(if $(filter twe_cluster,$(LEVEL)),--cluster-def $(or $(CLUSTER_DEF),build/twe_cluster/placed.def)))
+
+# UTILIZATION AND CHANNELS
+UTILIZATION_RUN = CHECK_LEVEL=twe_tile $(CHECK_OPENROAD) scripts/checks/utilization.tcl
+CHANNELS_RUN = FLOW_MACRO_LEFS='$(CLUSTER_MACRO_LEFS)' $(CHECK_OPENROAD) scripts/checks/channels.tcl
+
+check_utilization:
+	$(call run_check,twe_tile.utilization,$(CHECKS_OUT)/utilization.log,CHECK_DEF=$(or $(TILE_DEF),build/twe_tile/placed.def) $(UTILIZATION_RUN))
+
+check_channels:
+	$(call run_check,twe_cluster.channels,$(CHECKS_OUT)/channels.log,CHECK_DEF=$(or $(CLUSTER_DEF),build/twe_cluster/placed.def) $(CHANNELS_RUN))
+
+# LATENCY
+LATENCY_OUT = $(CHECKS_OUT)/latency
+LATENCY_FILES = rtl/twe_pkg.sv scripts/checks/latency_tb.sv $(filter-out rtl/twe_pkg.sv,$(sort $(RTL_twe_cluster) $(RTL_twe_tile))) \
+    scripts/checks/sram_models.sv scripts/checks/sequential_cells.sv
+
+check_latency: SIM_TOP = latency_check
+check_latency: SIM_FILES = $(LATENCY_OUT)/files.f
+check_latency: SIM_LOG = $(LATENCY_OUT)/simulation.log
+check_latency:
+	@$(call require_simulator,twe_cluster.latency)
+	@mkdir -p $(LATENCY_OUT)
+	@printf '%s\n' $(LATENCY_FILES) > $(SIM_FILES)
+	$(call run_check,twe_cluster.latency,$(LATENCY_OUT)/check.log,$(SIMULATE_AND_SHOW))
+
+# SCAN SHIFT
+SCAN_OUT = $(CHECKS_OUT)/scan
+CELL_MODELS_RUN = $(CHECK_PYTHON) scripts/checks/cell_models.py --kit-models $(KIT_MODELS) \
+    --sequential scripts/checks/sequential_cells.sv --lef $(CELL_LEFS)
+scan_setup = $(CHECK_PYTHON) scripts/checks/scan_setup.py --level $(1) --count $(SCAN_CHAINS_$(1)) \
+    --clocks $(CLOCKS_$(1)) --chains build/$(1)/$(1).chains --output $(2)
+
+check_scan: SIM_TOP = scan_shift_check
+check_scan: SIM_FILES = $(SCAN_OUT)/files.f
+check_scan: SIM_LOG = $(SCAN_OUT)/simulation.log
+check_scan:
+	@$(call require_simulator,$(LEVEL).scan_shift)
+	@test -n "$(SCAN_NETLIST)" || { echo "CHECK $(LEVEL).scan_shift: FAIL not measured: no stitched netlist in $(BUILD)"; exit 1; }
+	@mkdir -p $(SCAN_OUT)
+	@$(CELL_MODELS_RUN) --output $(SCAN_OUT)/cells.v > $(SCAN_OUT)/cells.log
+	@$(call scan_setup,$(LEVEL),$(SCAN_OUT)/setup.svh) > $(SCAN_OUT)/setup.log || { cat $(SCAN_OUT)/setup.log; exit 1; }
+	@printf '%s\n' $(SCAN_OUT)/setup.svh scripts/checks/scan_shift_tb.sv $(SCAN_NETLIST) $(SCAN_OUT)/cells.v > $(SIM_FILES)
+	$(call run_check,$(LEVEL).scan_shift,$(SCAN_OUT)/check.log,$(SIMULATE_AND_SHOW))
+
+# BAD INPUTS
+# Each check meets a copy of a real input with one fault planted by a
+# generator in tests/checks/.
+FAULT_TILE_DEF = $(or $(TILE_DEF),build/twe_tile/placed.def)
+FAULT_CLUSTER_DEF = $(or $(CLUSTER_DEF),build/twe_cluster/placed.def)
+FAULT_SCAN_NETLIST = $(call latest,twe_tile,$(SCAN_CHECK_STAGES),v)
+plant = $(CHECK_PYTHON) tests/checks/layout_faults.py $(1) $(2) $(FAULTS_OUT)/$(1).def &&
+
+check_faults: check_faults_layout check_faults_latency check_faults_scan check_faults_power
+
+.PHONY: check_faults_layout check_faults_latency check_faults_scan
+check_faults_layout:
+	@mkdir -p $(FAULTS_OUT)
+	$(call expect_failure,twe_tile.slvt_share,$(FAULTS_OUT)/slvt.log,$(call plant,slvt,$(FAULT_TILE_DEF)) $(call slvt_run,twe_tile) $(FAULTS_OUT)/slvt.def)
+	$(call expect_failure,twe_tile.instances,$(FAULTS_OUT)/instances.log,$(call plant,instances,$(FAULT_TILE_DEF)) $(INSTANCES_RUN) $(FAULTS_OUT)/instances.def)
+	$(call expect_failure,twe_tile.utilization,$(FAULTS_OUT)/utilization.log,$(call plant,utilization,$(FAULT_TILE_DEF)) CHECK_DEF=$(FAULTS_OUT)/utilization.def $(UTILIZATION_RUN))
+	$(call expect_failure,twe_cluster.channels,$(FAULTS_OUT)/channels.log,$(call plant,channels,$(FAULT_CLUSTER_DEF)) CHECK_DEF=$(FAULTS_OUT)/channels.def $(CHANNELS_RUN))
+
+check_faults_latency: SIM_TOP = latency_check
+check_faults_latency: SIM_FILES = $(FAULTS_OUT)/latency/files.f
+check_faults_latency: SIM_LOG = $(FAULTS_OUT)/latency/simulation.log
+check_faults_latency:
+	@$(call require_simulator,twe_cluster.latency)
+	@mkdir -p $(FAULTS_OUT)/latency
+	@$(CHECK_PYTHON) tests/checks/late_import.py rtl/twe_tile.sv $(FAULTS_OUT)/latency/twe_tile.sv > $(FAULTS_OUT)/latency/plant.log
+	@printf '%s\n' $(patsubst rtl/twe_tile.sv,$(FAULTS_OUT)/latency/twe_tile.sv,$(LATENCY_FILES)) > $(SIM_FILES)
+	$(call expect_failure,twe_cluster.latency,$(FAULTS_OUT)/latency/check.log,$(SIMULATE_AND_SHOW))
+
+check_faults_scan: SIM_TOP = scan_shift_check
+check_faults_scan: SIM_FILES = $(FAULTS_OUT)/scan/files.f
+check_faults_scan: SIM_LOG = $(FAULTS_OUT)/scan/simulation.log
+check_faults_scan:
+	@$(call require_simulator,twe_tile.scan_shift)
+	@test -n "$(FAULT_SCAN_NETLIST)" || { echo "CHECK fault.twe_tile.scan_shift: FAIL no stitched tile netlist"; exit 1; }
+	@mkdir -p $(FAULTS_OUT)/scan
+	@$(CELL_MODELS_RUN) --output $(FAULTS_OUT)/scan/cells.v > $(FAULTS_OUT)/scan/cells.log
+	@$(call scan_setup,twe_tile,$(FAULTS_OUT)/scan/setup.svh) > $(FAULTS_OUT)/scan/setup.log || { cat $(FAULTS_OUT)/scan/setup.log; exit 1; }
+	@$(CHECK_PYTHON) tests/checks/short_chain.py $(FAULT_SCAN_NETLIST) build/twe_tile/twe_tile.chains \
+	    $(FAULTS_OUT)/scan/short.v > $(FAULTS_OUT)/scan/plant.log
+	@printf '%s\n' $(FAULTS_OUT)/scan/setup.svh scripts/checks/scan_shift_tb.sv $(FAULTS_OUT)/scan/short.v \
+	    $(FAULTS_OUT)/scan/cells.v > $(SIM_FILES)
+	$(call expect_failure,twe_tile.scan_shift,$(FAULTS_OUT)/scan/check.log,$(SIMULATE_AND_SHOW))
+
+# POWER RATIOS
+# Until the cluster has a netlist of its own, the ratios are those of the
+# eight tiles. The cluster's RTL runs the testbench with the tile's newest
+# netlist in place of its RTL, and the tile's layout of the same stage gives
+# the power. A first run finds the run's power window, a second dumps it.
+POWER_OUT = $(CHECKS_OUT)/power
+POWER_RUNS := workload two_tiles idle
+POWER_STAGE = $(basename $(notdir $(TILE_DEF)))
+POWER_DEF = $(TILE_DEF)
+POWER_NETLIST = build/twe_tile/$(POWER_STAGE).v
+POWER_SPEF ?=
+VCD_ACTIVITY = $(CHECKS_OUT)/bin/vcd_activity
+power_plusargs = $$(cat $(POWER_OUT)/$(1).plusargs)
+power_figure = $$(awk '$$1 == "FIGURE" && $$2 == "$(1)_$(2)_ns" {print $$3}' $(3))
+
+.PRECIOUS: $(POWER_OUT)/%.window $(POWER_OUT)/%.saif $(POWER_OUT)/%.power
+.PHONY: check_power check_faults_power
+
+$(POWER_OUT)/setup.done: FORCE
+	@test -n "$(TILE_DEF)" || { echo "CHECK tiles.power: FAIL not measured: no tile layout from placement on"; exit 1; }
+	@mkdir -p $(POWER_OUT) $(dir $(VCD_ACTIVITY))
+	@$(CXX) -O2 -std=c++17 -o $(VCD_ACTIVITY) scripts/checks/vcd_activity.cpp
+	@$(CELL_MODELS_RUN) --output $(POWER_OUT)/cells.v > $(POWER_OUT)/cells.log
+	@$(CHECK_PYTHON) scripts/checks/power_setup.py --design design.json --signoff signoff/twe_cluster.toml \
+	    --block twe_tile --netlist $(POWER_NETLIST) --cells $(POWER_OUT)/cells.v --runs $(POWER_RUNS) \
+	    --output $(POWER_OUT) > $(POWER_OUT)/setup.log || { cat $(POWER_OUT)/setup.log; exit 1; }
+	@touch $@
+
+$(POWER_OUT)/%.window: SIM_TOP = power_bench
+$(POWER_OUT)/%.window: SIM_FILES = $(POWER_OUT)/files.f
+$(POWER_OUT)/%.window: SIM_LOG = $(POWER_OUT)/$*.first.log
+$(POWER_OUT)/%.window: SIM_ARGS = $(call power_plusargs,$*)
+$(POWER_OUT)/%.window: $(POWER_OUT)/setup.done
+	@$(call require_simulator,tiles.power)
+	@$(SIMULATE) || { echo "CHECK tiles.power: FAIL not measured: run $* failed, see $(SIM_LOG)"; exit 1; }
+	@grep -q '^BENCH PASS' $(SIM_LOG) || { echo "CHECK tiles.power: FAIL not measured: run $* did not pass"; exit 1; }
+	@echo "$(call power_figure,$*,start,$(SIM_LOG)) $(call power_figure,$*,end,$(SIM_LOG))" > $@
+	@test "$$(wc -w < $@)" = 2 || { echo "CHECK tiles.power: FAIL not measured: run $* printed no window"; exit 1; }
+
+$(POWER_OUT)/%.saif: SIM_TOP = power_bench
+$(POWER_OUT)/%.saif: SIM_FILES = $(POWER_OUT)/files.f
+$(POWER_OUT)/%.saif: SIM_LOG = $(POWER_OUT)/$*.dump.log
+$(POWER_OUT)/%.saif: SIM_ARGS = $(call power_plusargs,$*) +dump_file=$(POWER_OUT)/$*.vcd \
+    +dump_from_ns=$$(cut -d' ' -f1 $(POWER_OUT)/$*.window) +dump_to_ns=$$(cut -d' ' -f2 $(POWER_OUT)/$*.window)
+$(POWER_OUT)/%.saif: $(POWER_OUT)/%.window
+	@$(SIMULATE) || { echo "CHECK tiles.power: FAIL not measured: run $* failed with the dump, see $(SIM_LOG)"; exit 1; }
+	@test "$(call power_figure,$*,start,$(SIM_LOG)) $(call power_figure,$*,end,$(SIM_LOG))" = "$$(cat $<)" \
+	    || { echo "CHECK tiles.power: FAIL not measured: run $* moved its window when dumped"; exit 1; }
+	@$(CHECK_PYTHON) scripts/checks/vcd_window.py $(POWER_OUT)/$*.vcd > $(POWER_OUT)/$*.activity.log
+	@$(VCD_ACTIVITY) $(POWER_OUT)/$*.vcd $@ $$(cat $(POWER_OUT)/scopes) >> $(POWER_OUT)/$*.activity.log
+	@rm -f $(POWER_OUT)/$*.vcd
+
+$(POWER_OUT)/%.power: $(POWER_OUT)/%.saif
+	@POWER_NAME=tiles.power POWER_RUN=$* POWER_SAIF=$< POWER_RESULT=$@ POWER_COUNT=$$(wc -w < $(POWER_OUT)/scopes) \
+	    POWER_DEF=$(POWER_DEF) POWER_SPEF='$(POWER_SPEF)' POWER_LIBS='$(TT_LIBS)' POWER_SDC=constraints/twe_tile_func.sdc \
+	    $(CHECK_OPENROAD) scripts/checks/power.tcl > $(POWER_OUT)/$*.power.log 2>&1 \
+	    || { grep '^CHECK' $(POWER_OUT)/$*.power.log || echo "CHECK tiles.power: FAIL not measured: see $(POWER_OUT)/$*.power.log"; exit 1; }
+
+POWER_SCOPE = "the eight tiles at TT, on the $(POWER_STAGE) netlist of the tile, without the cells of the top"
+POWER_RATIO_RUN = $(CHECK_PYTHON) scripts/checks/power_ratio.py --name tiles --scope $(POWER_SCOPE) --full $(POWER_OUT)/workload.power
+
+check_power: $(foreach run,$(POWER_RUNS),$(POWER_OUT)/$(run).power)
+	$(call run_check,tiles.power,$(POWER_OUT)/check.log,$(POWER_RATIO_RUN) --idle $(POWER_OUT)/idle.power \
+	    --two-tiles $(POWER_OUT)/two_tiles.power)
+
+# The bad input takes the full load's activity as the idle run's.
+check_faults_power: $(POWER_OUT)/workload.power $(POWER_OUT)/two_tiles.power
+	$(call expect_failure,tiles.power,$(FAULTS_OUT)/power.log,$(POWER_RATIO_RUN) --idle $(POWER_OUT)/workload.power \
+	    --two-tiles $(POWER_OUT)/two_tiles.power)

@@ -1,0 +1,57 @@
+set name $env(POWER_NAME)
+
+proc give_up {text} {
+    global name
+    puts "CHECK $name: FAIL not measured: $text"
+    exit 1
+}
+
+read_lef $env(FLOW_TECH_LEF)
+foreach lef $env(FLOW_CELL_LEFS) {
+    read_lef $lef
+}
+foreach lib $env(POWER_LIBS) {
+    read_liberty $lib
+}
+if {[catch {read_def $env(POWER_DEF)} message]} {
+    give_up $message
+}
+read_sdc $env(POWER_SDC)
+
+# PARASITICS
+# Extracted parasitics are read where the layout has them, and estimated
+# from the placement otherwise.
+if {$env(POWER_SPEF) ne ""} {
+    read_spef $env(POWER_SPEF)
+    set parasitics "extracted"
+} else {
+    source $env(FLOW_PLATFORM)/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+}
+
+# ACTIVITY
+read_saif -scope block $env(POWER_SAIF)
+set reports [file rootname $env(POWER_RESULT)]
+report_activity_annotation > $reports.annotation
+set annotation [read [open $reports.annotation]]
+if {![regexp {unannotated\s+(\d+)} $annotation -> unannotated] || ![regexp {saif\s+(\d+)} $annotation -> annotated]} {
+    give_up "no activity annotation report"
+}
+if {$unannotated > 0} {
+    give_up "$unannotated of [expr {$annotated + $unannotated}] pins have no activity"
+}
+
+# POWER
+report_power -digits 6 > $reports.report
+set report [read [open $reports.report]]
+puts $report
+if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $report -> total]} {
+    give_up "no total in the power report"
+}
+set count $env(POWER_COUNT)
+set channel [open $env(POWER_RESULT) w]
+puts $channel [format "%s %.6e %d %s" $env(POWER_RUN) [expr {$total * $count}] $annotated $parasitics]
+close $channel
+puts [format "%s: %.3f mW for %d instances, %d pins annotated, parasitics %s" \
+    $env(POWER_RUN) [expr {$total * $count * 1e3}] $count $annotated $parasitics]
