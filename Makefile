@@ -106,7 +106,11 @@ LAYOUT_SETTINGS = $(FLOW_PLATFORM) $(FLOW_CELL_LEFS) $(FLOW_LIBS) $(FLOW_DONT_US
 include tools/tools.mk
 include scripts/checks.mk
 
-.PHONY: synth $(STAGES) place route gds views equiv early signoff_level tools_present quick_signoff check_floorplan check_floorplan_faults image image_routed ci clean FORCE
+ci_bench_twe_tile ci_bench_twe_cluster: | build
+build:
+	mkdir -p build
+
+.PHONY: ci_flow ci_bench_twe_tile ci_bench_twe_cluster synth $(STAGES) place route gds views equiv early signoff_level tools_present quick_signoff check_floorplan check_floorplan_faults image image_routed ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -226,16 +230,30 @@ image_routed: $(BUILD)/final.odb
 	    || { tail $(BUILD)/logs/image_routed.log; exit 1; }
 
 # CONTINUOUS INTEGRATION
+# The mutant runs of both levels take most of the time, so they run beside
+# the flow. The cluster is synthesized against the tile's views, which the
+# tile's flow makes in about two minutes.
+CI_LEVELS := twe_tile twe_cluster
+
 ci: tools_present
-	$(MAKE) quick_signoff LEVEL=twe_tile
-	$(MAKE) quick_signoff LEVEL=twe_cluster
+	$(MAKE) -j3 $(foreach level,$(CI_LEVELS),ci_bench_$(level)) ci_flow
+
+ci_bench_%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff/$*.ci \
+	    > build/signoff_$*.ci.log 2>&1 || { tail -40 build/signoff_$*.ci.log; exit 1; }
+	tail -8 build/signoff_$*.ci.log
+
+ci_flow:
 	$(MAKE) place LEVEL=twe_tile
 	$(MAKE) equiv LEVEL=twe_tile
 	$(MAKE) early LEVEL=twe_tile
-	$(MAKE) synth LEVEL=twe_cluster
-	$(MAKE) early LEVEL=twe_cluster
 	$(MAKE) check_floorplan LEVEL=twe_tile
 	$(MAKE) check_floorplan_faults LEVEL=twe_tile
+	$(MAKE) checks LEVEL=twe_tile
+	$(MAKE) check_faults_latency check_faults_scan LEVEL=twe_tile
+	$(MAKE) views LEVEL=twe_tile
+	$(MAKE) synth LEVEL=twe_cluster
+	$(MAKE) early LEVEL=twe_cluster
 
 clean:
 	rm -rf $(BUILD)
