@@ -106,10 +106,6 @@ LAYOUT_SETTINGS = $(FLOW_PLATFORM) $(FLOW_CELL_LEFS) $(FLOW_LIBS) $(FLOW_DONT_US
 include tools/tools.mk
 include scripts/checks.mk
 
-ci_bench_twe_tile ci_bench_twe_cluster: | build
-build:
-	mkdir -p build
-
 .PHONY: ci_flow ci_bench_twe_tile ci_bench_twe_cluster synth $(STAGES) place route gds views equiv early signoff_level tools_present quick_signoff check_floorplan check_floorplan_faults image image_routed ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -229,6 +225,9 @@ image_routed: $(BUILD)/final.odb
 	    openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD)/logs/image_routed.log 2>&1 \
 	    || { tail $(BUILD)/logs/image_routed.log; exit 1; }
 
+build:
+	mkdir -p build
+
 # CONTINUOUS INTEGRATION
 # The mutant runs of both levels take most of the time, so they run beside
 # the flow. The cluster is synthesized against the tile's views, which the
@@ -238,7 +237,7 @@ CI_LEVELS := twe_tile twe_cluster
 ci: tools_present
 	$(MAKE) -j3 $(foreach level,$(CI_LEVELS),ci_bench_$(level)) ci_flow
 
-ci_bench_%:
+$(foreach level,$(CI_LEVELS),ci_bench_$(level)): ci_bench_%: | build
 	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff/$*.ci \
 	    > build/signoff_$*.ci.log 2>&1 || { tail -40 build/signoff_$*.ci.log; exit 1; }
 	tail -8 build/signoff_$*.ci.log
