@@ -127,6 +127,8 @@ wrap from end slot to start slot into the next pass):
   same slot s. The source must be in the run mask and evaluate in that slot,
   otherwise nothing is written.
 * An import whose source is the importing tile itself is no import.
+* An import does not depend on the importing slot's own eval bit.
+* out_index is below BANK_DEPTH in every slot that evaluates or imports.
 * Input indices are below BANK_DEPTH (48). A read of an index at or above
   BANK_DEPTH returns value 0 with the window [0, 0].
 
@@ -317,8 +319,10 @@ address     name          access  meaning
 0x09        NBR_CTRL      RW      0 raises nbr_stop_req_out, reset 0;
                                   accepted while busy
 0x0A        BIST_CTRL     WO      0 starts the memory BIST
-0x0B        BIST_RESULT   RO      0 done, 1 failed, 6:2 first failing SRAM,
-                                  15:8 its address
+0x0B        BIST_RESULT   RO      0 done, 1 failed, 6:2 first failing SRAM
+                                  (0 to 7 instruction SRAMs by tile, 8 to
+                                  15 delay SRAMs by tile, 16 and 17 the
+                                  logs), 15:8 its address
 0x0C        HAZARD_COUNT  RO      31:0 records written to the logs
 0x0D        PERF          RO      31:0 eval slots issued, summed over the
                                   tiles; 63:32 cycles in which the run
@@ -334,7 +338,10 @@ cycle late), or the BIST runs. STATUS bit 2 is high while the neighbour's
 request or this cluster's acknowledge is high. Bit 3 is a registered copy of
 the hazard reservation's pause while the run command is set.
 
-Writes to read-only or unknown addresses are answered done and ignored.
+Writes to read-only or unknown addresses are answered done and ignored, and
+reads of unknown addresses return zero. The BIST leaves the SRAM contents
+undefined, so the program is loaded again after it. State entries reset to
+zero with the core reset.
 BIST_CTRL reads zero. A TWRITE response carries zero data. A DWRHI refused
 because the cluster is busy still releases the held half; a refused DWRLO
 leaves the held half as it was.
@@ -381,7 +388,8 @@ filled. The two logs are used in turn: when the log being drained is empty and
 the log being filled holds records, they swap. The drained log's records are
 sent to the host in the order written. Order between tiles' records of one
 cycle is the arbiter's and is free for the testbench. When a response and a
-hazard beat both wait, they take turns. HAZARD_COUNT counts a record when it
+hazard beat both wait, they take turns. After either reset the first record
+goes into log 0. HAZARD_COUNT counts a record when it
 is written into a log. During the link reset of a host reset the arbiter
 holds, so records wait in the tile FIFOs and only the logs' contents are
 discarded.

@@ -1,4 +1,4 @@
-include = "signoff/twe_cluster.limits.toml"
+include = ["signoff/twe_cluster.limits.toml", "signoff/twe_cluster.layout.toml"]
 design = "design.json"
 
 [files]

@@ -14,6 +14,7 @@ package twe_bench_pkg;
     int              sram_unknown = 0;      // models that found no kind or index in their path
     int              sram_x_enables = 0;    // enabled cycles with an unknown enable, address or write enable
     bit              sram_counting = 1'b0;
+    int              first_log_written = -1; // log that took the first record since it was last cleared
 
     // STUCK CELL
     // One bit of one word reads as stuck_value while stuck_on is set.

@@ -53,6 +53,18 @@ module twe_tb;
         .scan_out         (bus.scan_out)
     );
 
+    // ASSERTIONS AFTER THE FIRST RESET
+    // The design's assertions describe states reached through a reset. From a
+    // random power-up they are held off until both resets have been applied,
+    // released and the link's reset sequence (at most 45 ns) has ended.
+    initial begin
+        $assertoff;
+        wait (bus.rst_n === 1'b0 && bus.host_rst_n === 1'b0);
+        wait (bus.rst_n === 1'b1 && bus.host_rst_n === 1'b1);
+        repeat (100) @(posedge clk);
+        $asserton;
+    end
+
     // RUN
     twe_bench bench;
 

@@ -1,4 +1,4 @@
-// Runs of the cluster testbench, included in its module.
+// Runs of the cluster testbench, included in the testbench class.
 
     // WORKLOAD AND TWO TILES
     // Every tile in the mask evaluates every cycle. PERF is read twice in the steady state, and
@@ -55,6 +55,18 @@
         $display("FIGURE idle_start_ns %0.1f", idle_start);
         $display("FIGURE idle_end_ns %0.1f", $realtime);
         check_counts();
+        state_sweep();
+    endtask
+
+    // Every state entry of every tile written with its own pattern and read back
+    task automatic state_sweep();
+        for (int t = 0; t < 8; t++)
+            for (int b = 0; b < 4; b++)
+                for (int i = 0; i < STATE_DEPTH; i++)
+                    void'(post_model(OP_TWRITE, t, b * 64 + i,
+                                     64'({2'(t + i), 11'(64 * b + i), 11'(2047 - 32 * t - i)})));
+        wait_all();
+        unload_and_compare();
     endtask
 
     task automatic check_idle_status();
@@ -131,6 +143,7 @@
     // has stalled; then every record must come out exactly once.
     task automatic run_log_backpressure();
         program_settings_t settings = default_settings();
+        bit [63:0] perf;
         initial_reset();
         settings.eval_pct = 95;
         settings.capture_pct = 100;
@@ -157,6 +170,13 @@
         finish_and_compare();
         if (received.size() < 2 * LOG_DEPTH + 8 * HZ_FIFO_DEPTH)
             fail($sformatf("only %0d records, too few to fill both logs and the FIFOs", received.size()));
+
+        // PERF counts a cycle with the run command set whether or not a slot issues, so the
+        // stall shows as run cycles well beyond the slots issued
+        read_register(R_PERF, perf);
+        if (longint'(perf[63:32]) < model.issued + 2000)
+            fail($sformatf("%0d run cycles for %0d slots: issue did not stall under backpressure",
+                           perf[63:32], model.issued));
     endtask
 
     // NEIGHBOUR STOP
@@ -307,12 +327,12 @@
         waited = core_cycles;
         do begin
             read_register(R_STATUS, status);
-            if (core_cycles - waited > 200000)
+            if (core_cycles - waited > 20000)
                 fail("BIST does not finish");
         end while (!status[5]);
         read_register(R_BIST_RESULT, result);
-        $display("BENCH NOTE BIST %s: STATUS %h BIST_RESULT %h after %0d cycles",
-                 faulty ? "with a stuck bit" : "on good SRAMs", status[15:0], result[15:0], core_cycles - waited);
+        $display("BENCH NOTE BIST with %0d stuck bits: STATUS %h BIST_RESULT %h after %0d cycles",
+                 faulty, status[15:0], result[15:0], core_cycles - waited);
         if (status[1] || status[4])
             fail("the cluster is still busy after BIST is done");
         if (!result[0])
@@ -332,6 +352,7 @@
                         fail($sformatf("BIST did not write and read SRAM kind %0d index %0d", k, i));
         end
         stuck_on = 1'b0;
+        first_log_written = -1;
 
         // The test leaves the SRAM contents undefined
         for (int t = 0; t < 8; t++)
@@ -380,6 +401,8 @@
         read_register(R_PASS_COUNT, value);
         keep_from = longint'(value[15:0] + 1) * 256;
         finish_and_compare(1'b1, keep_from);
+        if (received.size() >= model.records.size())
+            fail("a host reset with records in the logs discarded none of them");
         clear_records();
 
         // Each reset between the two halves of a delay word: the second half is refused and

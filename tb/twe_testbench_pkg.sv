@@ -39,8 +39,8 @@ class twe_bench;
     endtask
 
     task automatic watchdog();
-        #(2_000_000);
-        fail("watchdog: the run did not finish within 2 ms");
+        #(200_000);
+        fail("watchdog: the run did not finish within 200 us");
     endtask
 
     task automatic count_cycles();
@@ -264,7 +264,7 @@ class twe_bench;
         while (expect_queue.size() > 0 || send_queue.size() > 0) begin
             @(posedge vif.host_clk);
             waited++;
-            if (waited > 200000)
+            if (waited > 40000)
                 fail($sformatf("%0d responses still missing", expect_queue.size()));
         end
         responses.delete();
@@ -298,7 +298,7 @@ class twe_bench;
     endtask
 
     // RUN CONTROL
-    task automatic wait_idle(int most_cycles = 400000);
+    task automatic wait_idle(int most_cycles = 60000);
         bit [63:0] status;
         longint start = core_cycles;
         do begin
@@ -408,7 +408,7 @@ class twe_bench;
                 break;
             @(posedge vif.host_clk);
             waited++;
-            if (waited > 100000)
+            if (waited > 20000)
                 fail($sformatf("%0d of %0d hazard records arrived", have, needed));
         end
         repeat (200) @(posedge vif.host_clk);
@@ -491,6 +491,8 @@ class twe_bench;
             fail($sformatf("logs: %0d read cycles, %0d records sent", log_reads, hazard_beats));
         if (lossy_logs && (log_reads < hazard_beats || log_reads > log_writes))
             fail($sformatf("logs: %0d read cycles, %0d records sent, %0d written", log_reads, hazard_beats, log_writes));
+        if (first_log_written > 0)
+            fail("the first record after a reset went into log 1, not log 0");
         $display("BENCH NOTE SRAM enabled cycles match the accesses: %0d log writes, %0d log reads",
                  log_writes, log_reads);
     endtask
@@ -517,22 +519,23 @@ class twe_bench;
     endtask
 
     // RESETS
-    // Both resets low together for the given number of cycles of each clock.
-    task automatic reset_both(int core_length = 8, int host_length = 8);
-        fork
-            begin
-                @(posedge vif.clk);
-                vif.rst_n <= 1'b0;
-                repeat (core_length) @(posedge vif.clk);
-                vif.rst_n <= 1'b1;
-            end
-            begin
-                @(posedge vif.host_clk);
-                vif.host_rst_n <= 1'b0;
-                repeat (host_length) @(posedge vif.host_clk);
-                vif.host_rst_n <= 1'b1;
-            end
-        join
+    // Each pin is low for exactly the given number of rising edges of its own clock. The
+    // log that takes the next record is noted from the release on, while the synchronized
+    // reset still holds the logs.
+    task automatic core_reset_low(int length);
+        @(posedge vif.clk);
+        vif.rst_n <= 1'b0;
+        repeat (length) @(posedge vif.clk);
+        vif.rst_n <= 1'b1;
+        first_log_written = -1;
+    endtask
+
+    task automatic host_reset_low(int length);
+        @(posedge vif.host_clk);
+        vif.host_rst_n <= 1'b0;
+        repeat (length) @(posedge vif.host_clk);
+        vif.host_rst_n <= 1'b1;
+        first_log_written = -1;
     endtask
 
     // Forgets the requests in flight: their answers may still come until the reset reaches
@@ -548,54 +551,39 @@ class twe_bench;
     endfunction
 
     // A reset of one or both domains in mid-traffic. The first request after it is offered
-    // before the reset ends, so it is taken in the first cycle that host_rx_ready is high.
+    // while the link is still held, so it is taken in the first cycle that host_rx_ready is
+    // high. It goes in 7 host_clk cycles after the reset, when the link is blocked.
     task automatic reset_pulse(bit core, bit host, int length, beat_t first_request, bit has_first,
                                output int first_id);
         longint taken_before;
         realtime released;
+        first_id = -1;
         send_hold = 1'b1;
         fork
-            if (core) begin
-                @(posedge vif.clk);
-                vif.rst_n <= 1'b0;
-            end
-            if (host) begin
+            if (core)
+                core_reset_low(length);
+            if (host)
+                host_reset_low(length);
+            begin
+                wait ((!core || !vif.rst_n) && (!host || !vif.host_rst_n));
                 @(posedge vif.host_clk);
-                vif.host_rst_n <= 1'b0;
-            end
-        join
-        @(posedge vif.host_clk);
-        drop_requests();
-        if (core) begin
-            model.core_reset();
-            clear_records();
-            records_allowed = 1'b0;
-            nbr_ctrl_sent = 1'b0;
-        end
-        if (host)
-            model.host_reset();
-        fork
-            if (core) repeat (length - 1) @(posedge vif.clk);
-            if (host) repeat (length - 1) @(posedge vif.host_clk);
-        join
-
-        // The first request goes in while the link is still held in reset
-        first_id = -1;
-        if (has_first) begin
-            beat_t expected;
-            first_request[103:96] = tag_of(next_id);
-            expected = model.request(first_request, 1'b0);
-            first_id = post(first_request, expected, RESPONSE_FIELDS);
-        end
-        send_hold = 1'b0;
-        fork
-            if (core) begin
-                @(posedge vif.clk);
-                vif.rst_n <= 1'b1;
-            end
-            if (host) begin
-                @(posedge vif.host_clk);
-                vif.host_rst_n <= 1'b1;
+                drop_requests();
+                if (core) begin
+                    model.core_reset();
+                    clear_records();
+                    records_allowed = 1'b0;
+                    nbr_ctrl_sent = 1'b0;
+                end
+                if (host)
+                    model.host_reset();
+                repeat (6) @(posedge vif.host_clk);
+                if (has_first) begin
+                    beat_t expected;
+                    first_request[103:96] = tag_of(next_id);
+                    expected = model.request(first_request, 1'b0);
+                    first_id = post(first_request, expected, RESPONSE_FIELDS);
+                end
+                send_hold = 1'b0;
             end
         join
         @(posedge vif.host_clk);
@@ -625,18 +613,19 @@ class twe_bench;
     // Both resets at once, or with host_length zero the core reset alone, which must also
     // bring up both sides of the link.
     task automatic initial_reset(int core_length = 12, int host_length = 12);
-        if (host_length == 0) begin
+        first_log_written = -1;
+        if (host_length == 0)
             vif.host_rst_n <= 1'b1;
-            fork
-                begin
-                    @(posedge vif.clk);
-                    repeat (core_length) @(posedge vif.clk);
-                    vif.rst_n <= 1'b1;
-                end
-            join
-        end else begin
-            reset_both(core_length, host_length);
-        end
+        fork
+            begin
+                repeat (core_length) @(posedge vif.clk);
+                vif.rst_n <= 1'b1;
+            end
+            if (host_length != 0) begin
+                repeat (host_length) @(posedge vif.host_clk);
+                vif.host_rst_n <= 1'b1;
+            end
+        join
         repeat (20) @(posedge vif.host_clk);
         monitors_on = 1'b1;
         void'(post_model(OP_RREAD, 0, R_CONFIG, 64'h0));

@@ -36,6 +36,8 @@ module fakeram_256x64 (
                 mem[addr_in] <= wd_in;
                 if (sram_counting)
                     sram_writes[kind][index]++;
+                if (kind == KIND_LOG && first_log_written < 0)
+                    first_log_written = index;
             end else if (sram_counting) begin
                 sram_reads[kind][index]++;
             end
