@@ -39,6 +39,18 @@ set_input_delay {*}$host_side -min 0 $host_inputs
 set_output_delay {*}$host_side -max 720 $host_outputs
 set_output_delay {*}$host_side -min 0 $host_outputs
 
+# Request bits 95:64 and 107:104 are zero in every packet and reach no
+# register. Measured from the registers' mean arrival, a port without loads
+# would count as an endpoint of its own, so these keep the bare clock.
+set unread_inputs {}
+for {set bit 64} {$bit <= 107} {incr bit} {
+    if {$bit <= 95 || $bit >= 104} {
+        lappend unread_inputs [get_ports "host_rx_data\[$bit\]"]
+    }
+}
+set_input_delay -clock host_clk -max 720 $unread_inputs
+set_input_delay -clock host_clk -min 0 $unread_inputs
+
 # NEIGHBOUR HANDSHAKE, WEST EDGE
 set core_side [at_mean_arrival clk]
 set neighbour_inputs [get_ports {nbr_stop_req_in nbr_stop_ack_in}]
@@ -64,6 +76,13 @@ set_input_delay {*}$host_side -max 800 $host_scan_in
 set_input_delay {*}$host_side -min 0 $host_scan_in
 set_output_delay {*}$host_side -max 800 $host_scan_out
 set_output_delay {*}$host_side -min 0 $host_scan_out
+
+# Scan enable is held at 0 above. The flow lifts that after the clock tree,
+# so that shift paths get hold repair, and then times it from both clocks.
+set_input_delay {*}$core_side -max 588 -add_delay [get_ports scan_en]
+set_input_delay {*}$core_side -min 0 -add_delay [get_ports scan_en]
+set_input_delay {*}$host_side -max 800 -add_delay [get_ports scan_en]
+set_input_delay {*}$host_side -min 0 -add_delay [get_ports scan_en]
 
 # RESETS
 # Both reset pins are asynchronous and enter a two-flop synchronizer in their

@@ -63,9 +63,11 @@ set_false_path -hold -from [get_ports host_rst_n]
 
 # CLOCK DOMAIN CROSSINGS
 # The two domains stay asynchronous while shifting. No chain changes clock,
-# so only the functional crossings remain, bounded as in the functional mode,
-# and hold has no meaning between unrelated edges.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks host_clk]
+# so only the functional crossings remain. They are bounded by the shift
+# period, as in the functional mode by the shorter period, since a bound of
+# 1176 ps would leave the send FIFO's words no time against the 5000 ps
+# output budget of host_tx_data. Hold has no meaning between unrelated edges.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks host_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks host_clk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks host_clk] -to [get_clocks clk]

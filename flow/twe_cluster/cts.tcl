@@ -59,7 +59,7 @@ proc trunk_cell {name x y input_net} {
     set height [$trunk_master getHeight]
     $inst setLocation [expr {round($x * $unit - $width / 2)}] [expr {round($y * $unit - $height / 2)}]
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $db_block $name]
+    set net [odb::dbNet_create $db_block ${name}_out]
     $net setSigType CLOCK
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
@@ -176,7 +176,7 @@ proc delay_branch {pins gap} {
     set location [pin_center [[ord::get_db_block] findITerm [lindex $pins 0]]]
     for {set index 0} {$index < $count} {incr index} {
         insert_buffer -buffer_cell $block(delay_buffer) -load_pins $pins \
-            -location $location -buffer_name clk_delay_$delays -net_name clk_delay_$delays
+            -location $location -buffer_name clk_delay_$delays -net_name clk_delay_out_$delays
         incr delays
     }
     return $count

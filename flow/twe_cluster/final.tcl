@@ -3,6 +3,11 @@ cluster::read_tile_chains
 
 # FILL
 # Every gap in the rows gets a filler, so that wells and rails run through.
+# The placement blockages go first: fill skips them, which left the half
+# density strips beside the SRAM pins without wells, cut off from the taps.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 filler_placement $block(fillers)
 global_connect
 check_placement -verbose

@@ -1,12 +1,14 @@
 # Run as: klayout -b -r flow/twe_cluster/gds.py -rd def_file=... -rd gds_file=... -rd lyt=...
 #         -rd lefs="TECH CELLS MACROS..." -rd cells="GDS..." -rd blocks="GDS..."
+import os
 import sys
 
 import pya
 
 def_file = globals()["def_file"]
 gds_file = globals()["gds_file"]
-lefs = globals()["lefs"].split()
+# The reader takes relative LEF paths from the DEF's folder.
+lefs = [os.path.abspath(lef) for lef in globals()["lefs"].split()]
 cell_files = globals()["cells"].split()
 block_files = globals()["blocks"].split()
 
@@ -79,7 +81,7 @@ for block_file in block_files:
 # Library cells that nothing places are dropped again.
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
-        cell.prune_tree()
+        layout.prune_cell(cell.cell_index(), -1)
 
 if len(layout.top_cells()) != 1:
     print("more than one top cell: " + " ".join(cell.name for cell in layout.top_cells()))

@@ -22,6 +22,7 @@ set bump_x0 [expr {$die_width / 2 - $columns * $pitch}]
 set bump_y0 [expr {$die_height / 2 - $rows * $pitch}]
 set strap_width $block(bump_strap_width)
 set strap_step $block(bump_strap_step)
+set pair_spacing [expr {$strap_step - $strap_width}]
 
 set channel [open $build/bumps.csv w]
 puts $channel "net,x_um,y_um"
@@ -46,16 +47,17 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $block(st
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $block(m7_pitch) -offset 1.0
 
 # Under each bump line the straps alternate VSS, VDD, VSS, VDD at a fixed
-# step, centred on the line and all within the bump's pad. Each strap is
-# drawn for its own net: drawn in pairs, the tool kept one VSS strap of the
-# three under each line.
-set count [expr {2 * $block(bump_pairs)}]
-set first [expr {-($count - 1) * $strap_step / 2}]
-for {set strap 0} {$strap < $count} {incr strap} {
-    set net [expr {$strap % 2 ? "VDD" : "VSS"}]
-    set shift [expr {$first + $strap * $strap_step}]
-    add_pdn_stripe -grid core -layer M8 -width $strap_width -pitch $pitch -offset [expr {$bump_y0 + $shift}] -nets $net
-    add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $pitch -offset [expr {$bump_x0 + $shift}] -nets $net
+# step, centred on the line and all within the bump's pad. Each line's straps
+# are drawn in one call: drawn in pairs, the tool dropped the first strap of
+# every later pair next to the earlier pair's last.
+set first [expr {-($block(bump_pairs) * 2 - 1) * $strap_step / 2}]
+for {set column 0} {$column <= 2 * $columns} {incr column} {
+    add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $pair_spacing -pitch [expr {2 * $strap_step}] \
+        -offset [expr {$bump_x0 + $column * $pitch + $first}] -number_of_straps $block(bump_pairs)
+}
+for {set row 0} {$row <= 2 * $rows} {incr row} {
+    add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $pair_spacing -pitch [expr {2 * $strap_step}] \
+        -offset [expr {$bump_y0 + $row * $pitch + $first}] -number_of_straps $block(bump_pairs)
 }
 
 # Default via arrays between M6 and M9 break the cut spacing rules of the

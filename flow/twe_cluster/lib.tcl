@@ -460,6 +460,8 @@ proc cluster::report_port_skew {} {
             set port_latencies {}
             foreach pin $pins {
                 set cell [get_full_name [get_cells -of_objects $pin]]
+                set inst [[ord::get_db_block] findInst $cell]
+                if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
                 set latency [cluster::pin_latency [get_full_name $pin] $scene $clock]
                 if {$latency eq ""} continue
                 lappend latencies $latency
