@@ -613,7 +613,6 @@ class twe_bench;
     // Both resets at once, or with host_length zero the core reset alone, which must also
     // bring up both sides of the link.
     task automatic initial_reset(int core_length = 12, int host_length = 12);
-        first_log_written = -1;
         if (host_length == 0)
             vif.host_rst_n <= 1'b1;
         fork
@@ -626,6 +625,9 @@ class twe_bench;
                 vif.host_rst_n <= 1'b1;
             end
         join
+        // Log writes from a random power-up state, before the reset has
+        // acted, are not the first record.
+        first_log_written = -1;
         repeat (20) @(posedge vif.host_clk);
         monitors_on = 1'b1;
         void'(post_model(OP_RREAD, 0, R_CONFIG, 64'h0));
