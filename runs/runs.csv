@@ -7,3 +7,6 @@ twe_tile-route-1,twe_tile,groute,33.9,0.0,10.3,0,not routed,3950.3,global route 
 twe_tile-route-1,twe_tile,final,35.4,0.0,7.8,0,0,3950.3,extracted; filled; worst of SS and FF
 twe_tile-signoff-1,twe_tile,signoff,41.5,0.0,7.5,0,0,3950.3,sign-off FAIL on gatesim (host link assertion in the cluster RTL) and record
 twe_tile-signoff-2,twe_tile,signoff,41.5,0.0,7.5,0,0,3950.3,sign-off with --record; layout unchanged; FAIL on bench (test=resets) with coverage and mutants; gatesim pending
+twe_cluster-route-2,twe_cluster,final,127.7,0.0,6.3,0,0,5164.3,extracted; SS setup and FF hold; first clean route
+twe_cluster-route-3,twe_cluster,final,127.2,0.0,6.3,0,0,5164.3,extracted; fill in SRAM strips and six bump straps a line; sign-off setup +138.6 SS and hold +6.5 FF
+twe_tile-signoff-3,twe_tile,signoff,41.5,0.0,7.5,0,0,3950.3,SIGNOFF PASS on the layout of twe_tile-route-1 with the testbench fixes

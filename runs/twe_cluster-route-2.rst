@@ -53,12 +53,33 @@ port registers of host_clk                 within 3.7 ps
 A stage run takes seconds here. From synthesis to ``final`` the cluster
 took about three minutes, and the GDS another one and a half.
 
+Flat clock arrival
+------------------
+
+The table above takes a tile's registers as its pin arrival plus the clock
+tree path of its timing view. We also timed this layout flat in OpenSTA:
+the cluster's and the tile's final netlists from sign-off, each with its
+extracted parasitics (the tile's under each ``u_tile_N``), and the cluster's
+functional SDC after the tree. Arrivals are midway between early and late.
+
+==============================  ================  ================
+figure                          SS                FF
+==============================  ================  ================
+top registers, mean             627.7 ps          361.5 ps
+tile registers, mean per tile   647.5 to 650.9    361.9 to 364.4
+tile to tile, between means     3.4 ps            2.5 ps
+all tile registers, spread      636.7 to 660.6    352.1 to 370.7
+==============================  ================  ================
+
+The top's mean here includes the 18 SRAM clock pins. The tiles' registers
+lie 20 to 23 ps after the top's at SS and within 3 ps at FF, and the
+registers of all eight tiles lie within 24 ps of each other.
+
 Not checked here
 ----------------
 
-* The tile figures come from the tile's pin arrival and the clock tree
-  path of its timing view. A flat timing run with the tiles' own netlists
-  and parasitics is in the sign-off record.
+* The flat run is a measurement of ours, outside the flow and outside
+  sign-off, which times the tiles by their views.
 * The grid script asked for three M8 and M9 straps a rail under each bump
   line, and this grid held three for VDD and one for VSS. twe_cluster-ir-1
   has the effect on the drop and the fix, which came after this run.

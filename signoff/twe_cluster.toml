@@ -1,5 +1,6 @@
 include = ["signoff/twe_cluster.limits.toml", "signoff/twe_cluster.layout.toml"]
 design = "design.json"
+patience = 3                       # the cluster's decks and gate-level runs outlast the default time-outs
 
 [files]
 synth = "build/twe_cluster/synth.v"
@@ -54,6 +55,6 @@ sdc = ["constraints/twe_cluster_shift.sdc"]
 # POWER
 # Full load is the workload's steady state, between its two PERF reads.
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"

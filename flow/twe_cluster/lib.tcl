@@ -331,47 +331,6 @@ proc cluster::tile_latencies {tiles scene lib} {
     return $found
 }
 
-# CLOCK NETS
-proc cluster::driver_iterm {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
-proc cluster::driver_pin {net} {
-    set iterm [cluster::driver_iterm $net]
-    if {$iterm eq ""} {
-        return ""
-    }
-    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-# Nets that the given buffers drive, and all that buffers below them drive,
-# without passing a clock gate.
-proc cluster::tree_nets {roots} {
-    set nets {}
-    set queue $roots
-    while {[llength $queue]} {
-        set inst [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-            set net [$iterm getNet]
-            lappend nets $net
-            foreach load [$net getITerms] {
-                set master [[$load getInst] getMaster]
-                if {[$load isInputSignal] && ![$master isBlock] && [flow::repeats $master]} {
-                    lappend queue [$load getInst]
-                }
-            }
-        }
-    }
-    return $nets
-}
-
 # Tile registers against the top's, tile to tile, and the SRAM pins'
 # lead, at every corner loaded.
 proc cluster::report_clock_balance {tiles sram_pins} {
