@@ -20,6 +20,9 @@ CLUSTER_MACRO_LEFS = $(foreach macro,$(MACROS_twe_cluster),$(PLATFORM_DIR)/lef/$
 
 SCAN_CHAINS_twe_tile := 8
 SCAN_CHAINS_twe_cluster := 10
+# The cluster's chains run through the tiles' routed netlists, and its SRAMs
+# take the project's simulation models.
+SCAN_BLOCKS_twe_cluster = tb/twe_bench_pkg.sv tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv build/twe_tile/final.v
 SCAN_NETLIST = $(call latest,$(LEVEL),$(SCAN_CHECK_STAGES),v)
 KIT_MODELS = $(filter-out %_SEQ_%,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 
@@ -118,7 +121,7 @@ check_scan:
 	@mkdir -p $(SCAN_OUT)
 	@$(CELL_MODELS_RUN) --output $(SCAN_OUT)/cells.v > $(SCAN_OUT)/cells.log
 	@$(call scan_setup,$(LEVEL),$(SCAN_OUT)/setup.svh) > $(SCAN_OUT)/setup.log || { cat $(SCAN_OUT)/setup.log; exit 1; }
-	@printf '%s\n' $(SCAN_OUT)/setup.svh scripts/checks/scan_shift_tb.sv $(SCAN_NETLIST) $(SCAN_OUT)/cells.v > $(SIM_FILES)
+	@printf '%s\n' $(SCAN_OUT)/setup.svh scripts/checks/scan_shift_tb.sv $(SCAN_BLOCKS_$(LEVEL)) $(SCAN_NETLIST) $(SCAN_OUT)/cells.v > $(SIM_FILES)
 	$(call run_check,$(LEVEL).scan_shift,$(SCAN_OUT)/check.log,$(SIMULATE_AND_SHOW))
 
 # BAD INPUTS
