@@ -238,7 +238,7 @@ ci: tools_present
 	$(MAKE) -j3 $(foreach level,$(CI_LEVELS),ci_bench_$(level)) ci_flow
 
 $(foreach level,$(CI_LEVELS),ci_bench_$(level)): ci_bench_%: | build
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff/$*.ci \
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/$*.ci \
 	    > build/signoff_$*.ci.log 2>&1 || { tail -40 build/signoff_$*.ci.log; exit 1; }
 	tail -8 build/signoff_$*.ci.log
 

@@ -7,8 +7,9 @@ faults that this review showed. DR-9 to DR-13 come from a second reading of
 the plan against the interface note (*Interface of the timing-window
 evaluator cluster*). Each fix is now in the plan or the interface note.
 
-A row's status stays planned until its covering run has passed. Bench runs
-are those of the plan, section Verification.
+A row's status names the run that showed the fix, at the commit that the
+README's results table names. Bench runs are those of the plan, section
+Verification.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +39,7 @@ are those of the plan, section Verification.
        holds ``cfg_valid`` until the access completes.
      - four-state check after reset, bench runs idle and directed (loads and
        unloads on a stopped, gated cluster), sign-off clocks at the tile
-     - planned
+     - passed: xcheck, bench, sign-off clocks (twe_tile-signoff-3)
    * - DR-2
      - Neutral unused pins set off the glitch check. An inverter with
        ``check_glitch`` and three pins at [2047, 0] has a latest earliest
@@ -52,7 +53,7 @@ are those of the plan, section Verification.
        flagged.
      - bench run directed (gates of one, two and three inputs with both
        checks), bench run random on seeds 1 and 2
-     - planned
+     - passed: bench runs directed and random
    * - DR-3
      - Four-entry hazard FIFO too small. A record reaches the top's FIFO five
        edges after its fetch, so six checked slots can be in flight. With four
@@ -65,7 +66,7 @@ are those of the plan, section Verification.
        rates under which full rate holds.
      - bench run workload (``FIGURE evaluations_per_cycle`` at 8.0 with a
        check flag on every slot), bench run log_backpressure
-     - planned
+     - passed: bench workload 8.0 a cycle, log_backpressure
    * - DR-4
      - A reset of one domain cuts a packet of two beats. The core resets alone
        while the host holds the second beat of a delay write, and the fresh
@@ -78,7 +79,7 @@ are those of the plan, section Verification.
        and log drain are reset by either domain's reset.
      - bench run resets (each reset alone in the middle of a delay-word load,
        first packet after reset checked)
-     - planned
+     - passed: bench run resets
    * - DR-5
      - The platform's SRAM models OR each write into the old word, in an
        array that starts at X. A program load reads back X in every zero bit,
@@ -92,7 +93,7 @@ are those of the plan, section Verification.
      - bench run bist (passes, then fails with a stuck bit set through a
        package variable), bench run random on seeds 1 and 2 (program
        reload)
-     - planned
+     - passed: bench run bist
    * - DR-6
      - The window union for an X output needs a third 11-bit compare and
        select after the two tree levels, about 250 to 300 ps at SS, which
@@ -104,7 +105,7 @@ are those of the plan, section Verification.
      - placed timing of the first tile netlist at SS within 5% of the period,
        with the E2 and E3 worst paths in its run record, sign-off slack at
        the tile
-     - planned
+     - passed: placed +121 ps (twe_tile-place-1), routed +41.5 ps
    * - DR-7
      - Bank 0 takes no state load. A register of the simulated netlist is a
        net that a tile writes into bank 0 in pass p and reads in pass p + 1,
@@ -113,7 +114,7 @@ are those of the plan, section Verification.
      - State loads and unloads address all four banks.
      - bench run directed (a counter carried from pass to pass, loaded and
        unloaded through bank 0)
-     - planned
+     - passed: bench run directed
    * - DR-8
      - Spine IR drop against the top's share, under a thinned M7. Each 86 um
        spine row draws about 10 mW of SRAM power over a 100 um band, and
@@ -128,7 +129,7 @@ are those of the plan, section Verification.
      - IR run of the cluster floorplan with SRAM powers and real bump
        sources (next milestone, as it needs the routed grid), sign-off ir at
        both levels
-     - planned
+     - IR run twe_cluster-ir-1 0.89%; sign-off ir at the cluster
    * - DR-9
      - A pause changes what a slot reads from an entry being overwritten.
        Slot s writes home entry e at its edge 5 and slot s+1 reads e. Without
@@ -140,7 +141,7 @@ are those of the plan, section Verification.
        kept by the compiler). The testbench's program generator keeps it, and
        the reference model rejects a program that breaks it.
      - bench run directed
-     - planned
+     - passed: bench run directed
    * - DR-10
      - A reset of one domain alone lets the other side use a stale FIFO
        entry. A core reset clears the core side's read pointer while the host
@@ -152,7 +153,7 @@ are those of the plan, section Verification.
        side waits for the other side's acknowledge through a synchronizer,
        both pointers are cleared, and the release goes in reverse order.
      - bench run resets
-     - planned
+     - passed: bench run resets
    * - DR-11
      - A host reset alone clears the log drain and the decoder but not the
        units they serve. A log keeps its fill count and ownership for a drain
@@ -164,7 +165,7 @@ are those of the plan, section Verification.
        their records discarded. A started tile access completes before the
        decoder is reset, and its response is dropped.
      - bench run resets
-     - planned
+     - passed: bench run resets
    * - DR-12
      - Nothing said what raises ``nbr_stop_req_out`` or ends a stop. If a
        cluster passed a received request on, two neighbours would each keep
@@ -175,7 +176,7 @@ are those of the plan, section Verification.
        request is never passed on. Issue resumes when the incoming request
        falls, unless the host has also stopped the cluster.
      - bench run neighbour
-     - planned
+     - passed: bench run neighbour
    * - DR-13
      - The glitch check did not say whether arrivals are taken before or
        after the pin delays. The two readings flag different gates, so the
@@ -185,4 +186,4 @@ are those of the plan, section Verification.
        The interface note gives a worked example that is flagged only under
        this reading.
      - bench run directed
-     - planned
+     - passed: bench run directed

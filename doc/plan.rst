@@ -690,9 +690,20 @@ trusted.
 RTL freeze and outline
 ----------------------
 
-RTL freeze is not yet declared, and the outline is not yet declared. At
-freeze the tile and cluster outlines join the locked limits and coverage joins
-the checks run on every landing.
+RTL freeze is declared at commit 07aa354, the last commit that changed
+``rtl/``. Both levels were routed and taken through a whole sign-off run on
+that RTL (runs twe_tile-signoff-3 and twe_cluster-signoff-4). From here on a
+change to the RTL is made as an ECO, and coverage is part of every landing.
+
+The outline, from the routed layouts:
+
+===============  ======================  ============  =====================
+level            die (width x height)    area          basis
+===============  ======================  ============  =====================
+``twe_tile``     77.166 x 83.700 um      6,458.8 um²   core sized for 58%
+                                                       utilization
+``twe_cluster``  274.54 x 412.56 um      113,264 um²   floorplan of the plan
+===============  ======================  ============  =====================
 
 Open figures:
 
