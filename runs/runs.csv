@@ -10,3 +10,4 @@ twe_tile-signoff-2,twe_tile,signoff,41.5,0.0,7.5,0,0,3950.3,sign-off with --reco
 twe_cluster-route-2,twe_cluster,final,127.7,0.0,6.3,0,0,5164.3,extracted; SS setup and FF hold; first clean route
 twe_cluster-route-3,twe_cluster,final,127.2,0.0,6.3,0,0,5164.3,extracted; fill in SRAM strips and six bump straps a line; sign-off setup +138.6 SS and hold +6.5 FF
 twe_tile-signoff-3,twe_tile,signoff,41.5,0.0,7.5,0,0,3950.3,SIGNOFF PASS on the layout of twe_tile-route-1 with the testbench fixes
+twe_cluster-signoff-4,twe_cluster,signoff,138.6,0.0,6.5,0,0,5180.4,SIGNOFF PASS on the layout of twe_cluster-route-3 with twe_tile-signoff-3

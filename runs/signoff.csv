@@ -15,7 +15,7 @@ twe_cluster,exceptions,18
 twe_cluster,hold_slack_ns,0.006519
 twe_cluster,max_delays_ns,12.776
 twe_cluster,period_ns,1.176
-twe_cluster,power_mw,94.6995
+twe_cluster,power_mw,101.682
 twe_cluster,setup_slack_ns,0.138607
 twe_cluster,synth_cells,15619
 twe_cluster,throughput_geval_per_s,6.8
