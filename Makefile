@@ -106,7 +106,7 @@ LAYOUT_SETTINGS = $(FLOW_PLATFORM) $(FLOW_CELL_LEFS) $(FLOW_LIBS) $(FLOW_DONT_US
 include tools/tools.mk
 include scripts/checks.mk
 
-.PHONY: ci_flow ci_bench_twe_tile ci_bench_twe_cluster synth $(STAGES) place route gds views equiv early signoff_level tools_present quick_signoff check_floorplan check_floorplan_faults image image_routed ci clean FORCE
+.PHONY: signoff handoff ci_flow ci_bench_twe_tile ci_bench_twe_cluster synth $(STAGES) place route gds views equiv early signoff_level tools_present quick_signoff check_floorplan check_floorplan_faults image image_routed ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -224,6 +224,30 @@ image_routed: $(BUILD)/final.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/final.def IMAGE_FILE=doc/images/$(LEVEL)_routed.png \
 	    openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD)/logs/image_routed.log 2>&1 \
 	    || { tail $(BUILD)/logs/image_routed.log; exit 1; }
+
+
+# WHOLE SIGN-OFF AND HAND-OFF
+# Every level from a clean checkout to GDS and its whole sign-off run, the
+# tile first since the cluster's run needs the tile's, then the project's own
+# checks. The own checks keep going past a miss and fail at the end.
+signoff:
+	$(MAKE) signoff_level LEVEL=twe_tile
+	$(MAKE) views LEVEL=twe_tile
+	$(MAKE) signoff_level LEVEL=twe_cluster
+	$(MAKE) -k checks LEVEL=twe_tile checks LEVEL=twe_cluster check_flat
+
+# The views handed to chip integration, from the last routed layout and the
+# parasitics of the level's whole sign-off run.
+HANDOFF = build/handoff/$(LEVEL)
+handoff: $(BUILD)/final.gds
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/final.gds $(BUILD)/final.v $(HANDOFF)/
+	cp constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc $(HANDOFF)/
+	cp build/signoff/$(LEVEL)/parasitics/SS.spef build/signoff/$(LEVEL)/parasitics/TT.spef \
+	    build/signoff/$(LEVEL)/parasitics/FF.spef $(HANDOFF)/
+	$(if $(filter twe_tile,$(LEVEL)),cp $(BUILD)/twe_tile.lef $(BUILD)/twe_tile_ss.lib $(BUILD)/twe_tile_tt.lib \
+	    $(BUILD)/twe_tile_ff.lib $(BUILD)/twe_tile.scandef $(HANDOFF)/)
+	$(if $(filter twe_cluster,$(LEVEL)),cp $(BUILD)/twe_cluster.scandef $(HANDOFF)/)
 
 build:
 	mkdir -p build

@@ -132,7 +132,7 @@ FAULT_CLUSTER_DEF = $(or $(CLUSTER_DEF),build/twe_cluster/placed.def)
 FAULT_SCAN_NETLIST = $(call latest,twe_tile,$(SCAN_CHECK_STAGES),v)
 plant = $(CHECK_PYTHON) tests/checks/layout_faults.py $(1) $(2) $(FAULTS_OUT)/$(1).def &&
 
-check_faults: check_faults_layout check_faults_latency check_faults_scan check_faults_power
+check_faults: check_faults_layout check_faults_latency check_faults_scan check_faults_power check_faults_flat
 
 .PHONY: check_faults_layout check_faults_latency check_faults_scan
 check_faults_layout:
@@ -236,3 +236,27 @@ check_power: $(foreach run,$(POWER_RUNS),$(POWER_OUT)/$(run).power)
 check_faults_power: $(POWER_OUT)/workload.power $(POWER_OUT)/two_tiles.power
 	$(call expect_failure,tiles.power,$(FAULTS_OUT)/power.log,$(POWER_RATIO_RUN) --idle $(POWER_OUT)/workload.power \
 	    --two-tiles $(POWER_OUT)/two_tiles.power)
+
+# FLAT TIMING ACROSS THE HIERARCHY
+# Reads the netlists and parasitics of both levels' last whole sign-off runs.
+FLAT_OUT = build/twe_cluster/checks/flat
+FLAT_LIBS_SS = $(SS_LIBS) $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib
+FLAT_LIBS_FF = $(FF_LIBS) $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib
+
+.PHONY: check_flat check_flat_SS check_flat_FF check_faults_flat
+check_flat: check_flat_SS check_flat_FF
+
+check_flat_SS check_flat_FF: check_flat_%:
+	@mkdir -p $(FLAT_OUT)
+	$(call run_check,twe_cluster.flat_$*,$(FLAT_OUT)/$*.log,FLAT_CORNER=$* FLAT_LIBS='$(FLAT_LIBS_$*)' \
+	    FLAT_TILE_DIR=build/signoff/twe_tile FLAT_TOP_DIR=build/signoff/twe_cluster \
+	    FLAT_SDC=constraints/twe_cluster_func.sdc sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl)
+
+# The bad input is the functional SDC with clk cut from 1,176 to 1,000 ps,
+# which the tile's E2 paths cannot meet.
+check_faults_flat:
+	@mkdir -p $(FLAT_OUT)/fault
+	sed 's/^create_clock -name clk -period 1176 /create_clock -name clk -period 1000 /' constraints/twe_cluster_func.sdc > $(FLAT_OUT)/fault/fast.sdc
+	$(call expect_failure,twe_cluster.flat_SS,$(FLAT_OUT)/fault/SS.log,FLAT_CORNER=SS FLAT_LIBS='$(FLAT_LIBS_SS)' \
+	    FLAT_TILE_DIR=build/signoff/twe_tile FLAT_TOP_DIR=build/signoff/twe_cluster \
+	    FLAT_SDC=$(FLAT_OUT)/fault/fast.sdc sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl)
