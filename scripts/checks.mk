@@ -66,7 +66,7 @@ require_simulator = $(if $(strip $(SIMULATE)),true,echo "CHECK $(1): FAIL not me
 # simulator's exit code.
 SIMULATE_AND_SHOW = ( $(SIMULATE) || { cat $(SIM_LOG); exit 1; }; cat $(SIM_LOG) )
 
-checks: check_slvt check_instances $(if $(filter twe_tile,$(LEVEL)),check_utilization check_scan,check_channels check_latency check_power)
+checks: check_slvt check_instances check_scan $(if $(filter twe_tile,$(LEVEL)),check_utilization,check_channels check_latency check_power)
 
 # SLVT SHARE
 slvt_run = $(CHECK_PYTHON) scripts/checks/slvt.py --level $(1) --lef $(CELL_LEFS) $(wildcard $(MACRO_LEFS)) --design
@@ -168,30 +168,43 @@ check_faults_scan:
 	$(call expect_failure,twe_tile.scan_shift,$(FAULTS_OUT)/scan/check.log,$(SIMULATE_AND_SHOW))
 
 # POWER RATIOS
-# Until the cluster has a netlist of its own, the ratios are those of the
-# eight tiles. The cluster's RTL runs the testbench with the tile's newest
-# netlist in place of its RTL, and the tile's layout of the same stage gives
-# the power. A first run finds the run's power window, a second dumps it.
+# The testbench's runs drive the final netlists of both levels, with the
+# SRAM models that sign-off names. A first run finds the run's power window,
+# and a second dumps the whole design over it. The top's standard cells are
+# powered on the cluster's layout, and the tile's on its own layout with the
+# activity summed over the eight instances, both with the TT parasitics of
+# the levels' last whole sign-off runs.
 POWER_OUT = $(CHECKS_OUT)/power
 POWER_RUNS := workload two_tiles idle
-POWER_STAGE = $(basename $(notdir $(TILE_DEF)))
-POWER_DEF = $(TILE_DEF)
-POWER_NETLIST = build/twe_tile/$(POWER_STAGE).v
-POWER_SPEF ?=
+POWER_PARTS := top tile
+POWER_NETLISTS = build/twe_cluster/final.v build/twe_tile/final.v
+POWER_DEF_top = build/twe_cluster/final.def
+POWER_DEF_tile = build/twe_tile/final.def
+POWER_SPEF_top = build/signoff/twe_cluster/parasitics/TT.spef
+POWER_SPEF_tile = build/signoff/twe_tile/parasitics/TT.spef
+POWER_MACRO_LEFS_top = $(CLUSTER_MACRO_LEFS)
+POWER_MACRO_LIBS_top = $(foreach macro,$(MACROS_twe_cluster),$(LIB_DIR)/$(macro).lib) build/twe_tile/twe_tile_tt.lib
+POWER_SDC_top = constraints/twe_cluster_func.sdc
+POWER_SDC_tile = constraints/twe_tile_func.sdc
+POWER_INPUTS = $(POWER_NETLISTS) $(foreach part,$(POWER_PARTS),$(POWER_DEF_$(part)) $(POWER_SPEF_$(part))) \
+    $(POWER_MACRO_LEFS_top) $(POWER_MACRO_LIBS_top)
 VCD_ACTIVITY = $(CHECKS_OUT)/bin/vcd_activity
 power_plusargs = $$(cat $(POWER_OUT)/$(1).plusargs)
 power_figure = $$(awk '$$1 == "FIGURE" && $$2 == "$(1)_$(2)_ns" {print $$3}' $(3))
+power_files = $(foreach part,$(POWER_PARTS),$(POWER_OUT)/$(1).$(part).power)
 
-.PRECIOUS: $(POWER_OUT)/%.window $(POWER_OUT)/%.saif $(POWER_OUT)/%.power
+.PRECIOUS: $(POWER_OUT)/%.window $(foreach part,$(POWER_PARTS),$(POWER_OUT)/%.$(part).saif $(POWER_OUT)/%.$(part).power)
 .PHONY: check_power check_faults_power
 
 $(POWER_OUT)/setup.done: FORCE
-	@test -n "$(TILE_DEF)" || { echo "CHECK tiles.power: FAIL not measured: no tile layout from placement on"; exit 1; }
+	@for input in $(POWER_INPUTS); do \
+	    test -f $$input || { echo "CHECK twe_cluster.power: FAIL not measured: no $$input"; exit 1; }; \
+	done
 	@mkdir -p $(POWER_OUT) $(dir $(VCD_ACTIVITY))
 	@$(CXX) -O2 -std=c++17 -o $(VCD_ACTIVITY) scripts/checks/vcd_activity.cpp
 	@$(CELL_MODELS_RUN) --output $(POWER_OUT)/cells.v > $(POWER_OUT)/cells.log
 	@$(CHECK_PYTHON) scripts/checks/power_setup.py --design design.json --signoff signoff/twe_cluster.toml \
-	    --block twe_tile --netlist $(POWER_NETLIST) --cells $(POWER_OUT)/cells.v --runs $(POWER_RUNS) \
+	    --block twe_tile --netlists $(POWER_NETLISTS) --cells $(POWER_OUT)/cells.v --runs $(POWER_RUNS) \
 	    --output $(POWER_OUT) > $(POWER_OUT)/setup.log || { cat $(POWER_OUT)/setup.log; exit 1; }
 	@touch $@
 
@@ -200,42 +213,55 @@ $(POWER_OUT)/%.window: SIM_FILES = $(POWER_OUT)/files.f
 $(POWER_OUT)/%.window: SIM_LOG = $(POWER_OUT)/$*.first.log
 $(POWER_OUT)/%.window: SIM_ARGS = $(call power_plusargs,$*)
 $(POWER_OUT)/%.window: $(POWER_OUT)/setup.done
-	@$(call require_simulator,tiles.power)
-	@$(SIMULATE) || { echo "CHECK tiles.power: FAIL not measured: run $* failed, see $(SIM_LOG)"; exit 1; }
-	@grep -q '^BENCH PASS' $(SIM_LOG) || { echo "CHECK tiles.power: FAIL not measured: run $* did not pass"; exit 1; }
+	@$(call require_simulator,twe_cluster.power)
+	@$(SIMULATE) || { echo "CHECK twe_cluster.power: FAIL not measured: run $* failed, see $(SIM_LOG)"; exit 1; }
+	@grep -q '^BENCH PASS' $(SIM_LOG) || { echo "CHECK twe_cluster.power: FAIL not measured: run $* did not pass"; exit 1; }
 	@echo "$(call power_figure,$*,start,$(SIM_LOG)) $(call power_figure,$*,end,$(SIM_LOG))" > $@
-	@test "$$(wc -w < $@)" = 2 || { echo "CHECK tiles.power: FAIL not measured: run $* printed no window"; exit 1; }
+	@test "$$(wc -w < $@)" = 2 || { echo "CHECK twe_cluster.power: FAIL not measured: run $* printed no window"; exit 1; }
 
-$(POWER_OUT)/%.saif: SIM_TOP = power_bench
-$(POWER_OUT)/%.saif: SIM_FILES = $(POWER_OUT)/files.f
-$(POWER_OUT)/%.saif: SIM_LOG = $(POWER_OUT)/$*.dump.log
-$(POWER_OUT)/%.saif: SIM_ARGS = $(call power_plusargs,$*) +dump_file=$(POWER_OUT)/$*.vcd \
+# One dump gives both SAIF files, so the tile's is made with the top's.
+$(POWER_OUT)/%.top.saif: SIM_TOP = power_bench
+$(POWER_OUT)/%.top.saif: SIM_FILES = $(POWER_OUT)/files.f
+$(POWER_OUT)/%.top.saif: SIM_LOG = $(POWER_OUT)/$*.dump.log
+$(POWER_OUT)/%.top.saif: SIM_ARGS = $(call power_plusargs,$*) +dump_file=$(POWER_OUT)/$*.vcd \
     +dump_from_ns=$$(cut -d' ' -f1 $(POWER_OUT)/$*.window) +dump_to_ns=$$(cut -d' ' -f2 $(POWER_OUT)/$*.window)
-$(POWER_OUT)/%.saif: $(POWER_OUT)/%.window
-	@$(SIMULATE) || { echo "CHECK tiles.power: FAIL not measured: run $* failed with the dump, see $(SIM_LOG)"; exit 1; }
+$(POWER_OUT)/%.top.saif: $(POWER_OUT)/%.window
+	@$(SIMULATE) || { echo "CHECK twe_cluster.power: FAIL not measured: run $* failed with the dump, see $(SIM_LOG)"; exit 1; }
 	@test "$(call power_figure,$*,start,$(SIM_LOG)) $(call power_figure,$*,end,$(SIM_LOG))" = "$$(cat $<)" \
-	    || { echo "CHECK tiles.power: FAIL not measured: run $* moved its window when dumped"; exit 1; }
+	    || { echo "CHECK twe_cluster.power: FAIL not measured: run $* moved its window when dumped"; exit 1; }
 	@$(CHECK_PYTHON) scripts/checks/vcd_window.py $(POWER_OUT)/$*.vcd > $(POWER_OUT)/$*.activity.log
-	@$(VCD_ACTIVITY) $(POWER_OUT)/$*.vcd $@ $$(cat $(POWER_OUT)/scopes) >> $(POWER_OUT)/$*.activity.log
+	@$(VCD_ACTIVITY) $(POWER_OUT)/$*.vcd $(POWER_OUT)/$*.tile.saif $$(cat $(POWER_OUT)/block.scopes) >> $(POWER_OUT)/$*.activity.log
+	@$(VCD_ACTIVITY) $(POWER_OUT)/$*.vcd $@ $$(cat $(POWER_OUT)/top.scopes) >> $(POWER_OUT)/$*.activity.log
 	@rm -f $(POWER_OUT)/$*.vcd
 
-$(POWER_OUT)/%.power: $(POWER_OUT)/%.saif
-	@POWER_NAME=tiles.power POWER_RUN=$* POWER_SAIF=$< POWER_RESULT=$@ POWER_COUNT=$$(wc -w < $(POWER_OUT)/scopes) \
-	    POWER_DEF=$(POWER_DEF) POWER_SPEF='$(POWER_SPEF)' POWER_LIBS='$(TT_LIBS)' POWER_SDC=constraints/twe_tile_func.sdc \
-	    $(CHECK_OPENROAD) scripts/checks/power.tcl > $(POWER_OUT)/$*.power.log 2>&1 \
-	    || { grep '^CHECK' $(POWER_OUT)/$*.power.log || echo "CHECK tiles.power: FAIL not measured: see $(POWER_OUT)/$*.power.log"; exit 1; }
+$(POWER_OUT)/%.tile.saif: $(POWER_OUT)/%.top.saif
+	@test -f $@
 
-POWER_SCOPE = "the eight tiles at TT, on the $(POWER_STAGE) netlist of the tile, without the cells of the top"
-POWER_RATIO_RUN = $(CHECK_PYTHON) scripts/checks/power_ratio.py --name tiles --scope $(POWER_SCOPE) --full $(POWER_OUT)/workload.power
+power_count_top = 1
+power_count_tile = $$(wc -w < $(POWER_OUT)/block.scopes)
 
-check_power: $(foreach run,$(POWER_RUNS),$(POWER_OUT)/$(run).power)
-	$(call run_check,tiles.power,$(POWER_OUT)/check.log,$(POWER_RATIO_RUN) --idle $(POWER_OUT)/idle.power \
-	    --two-tiles $(POWER_OUT)/two_tiles.power)
+define power_part
+$(POWER_OUT)/%.$(1).power: $(POWER_OUT)/%.$(1).saif
+	@POWER_NAME=twe_cluster.power POWER_RUN=$$* POWER_SAIF=$$< POWER_RESULT=$$@ POWER_COUNT=$$(power_count_$(1)) \
+	    POWER_DEF=$(POWER_DEF_$(1)) POWER_SPEF='$(POWER_SPEF_$(1))' POWER_LIBS='$(TT_LIBS) $(POWER_MACRO_LIBS_$(1))' \
+	    POWER_MACRO_LEFS='$(POWER_MACRO_LEFS_$(1))' POWER_SDC=$(POWER_SDC_$(1)) \
+	    $(CHECK_OPENROAD) scripts/checks/power.tcl > $(POWER_OUT)/$$*.$(1).power.log 2>&1 \
+	    || { grep '^CHECK' $(POWER_OUT)/$$*.$(1).power.log || echo "CHECK twe_cluster.power: FAIL not measured: see $(POWER_OUT)/$$*.$(1).power.log"; exit 1; }
+endef
+$(foreach part,$(POWER_PARTS),$(eval $(call power_part,$(part))))
+
+POWER_SCOPE = "the final netlists at TT: the top's standard cells and the eight tiles'"
+POWER_RATIO_RUN = $(CHECK_PYTHON) scripts/checks/power_ratio.py --name twe_cluster --scope $(POWER_SCOPE) \
+    --full $(call power_files,workload)
+
+check_power: $(foreach run,$(POWER_RUNS),$(call power_files,$(run)))
+	$(call run_check,twe_cluster.power,$(POWER_OUT)/check.log,$(POWER_RATIO_RUN) --idle $(call power_files,idle) \
+	    --two-tiles $(call power_files,two_tiles))
 
 # The bad input takes the full load's activity as the idle run's.
-check_faults_power: $(POWER_OUT)/workload.power $(POWER_OUT)/two_tiles.power
-	$(call expect_failure,tiles.power,$(FAULTS_OUT)/power.log,$(POWER_RATIO_RUN) --idle $(POWER_OUT)/workload.power \
-	    --two-tiles $(POWER_OUT)/two_tiles.power)
+check_faults_power: $(call power_files,workload) $(call power_files,two_tiles)
+	$(call expect_failure,twe_cluster.power,$(FAULTS_OUT)/power.log,$(POWER_RATIO_RUN) --idle $(call power_files,workload) \
+	    --two-tiles $(call power_files,two_tiles))
 
 # FLAT TIMING ACROSS THE HIERARCHY
 # Reads the netlists and parasitics of both levels' last whole sign-off runs.

@@ -7,7 +7,7 @@ proc give_up {text} {
 }
 
 read_lef $env(FLOW_TECH_LEF)
-foreach lef $env(FLOW_CELL_LEFS) {
+foreach lef [concat $env(FLOW_CELL_LEFS) $env(POWER_MACRO_LEFS)] {
     read_lef $lef
 }
 foreach lib $env(POWER_LIBS) {
@@ -43,15 +43,21 @@ if {$unannotated > 0} {
 }
 
 # POWER
+# Standard-cell power leaves out the Macro group, which holds the SRAMs and
+# the hardened blocks.
 report_power -digits 6 > $reports.report
 set report [read [open $reports.report]]
 puts $report
-if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $report -> total]} {
-    give_up "no total in the power report"
+set cells 0.0
+foreach group {Sequential Combinational Clock} {
+    if {![regexp -line "^$group\\s+\\S+\\s+\\S+\\s+\\S+\\s+(\\S+)" $report -> power]} {
+        give_up "no $group row in the power report"
+    }
+    set cells [expr {$cells + $power}]
 }
 set count $env(POWER_COUNT)
 set channel [open $env(POWER_RESULT) w]
-puts $channel [format "%s %.6e %d %s" $env(POWER_RUN) [expr {$total * $count}] $annotated $parasitics]
+puts $channel [format "%s %.6e %d %s" $env(POWER_RUN) [expr {$cells * $count}] $annotated $parasitics]
 close $channel
-puts [format "%s: %.3f mW for %d instances, %d pins annotated, parasitics %s" \
-    $env(POWER_RUN) [expr {$total * $count * 1e3}] $count $annotated $parasitics]
+puts [format "%s: %.3f mW of standard cells for %d instances, %d pins annotated, parasitics %s" \
+    $env(POWER_RUN) [expr {$cells * $count * 1e3}] $count $annotated $parasitics]

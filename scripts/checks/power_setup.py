@@ -8,8 +8,8 @@ import tomllib
 parser = argparse.ArgumentParser()
 parser.add_argument("--design", required=True, help="design.json")
 parser.add_argument("--signoff", required=True, help="sign-off configuration that names the macro models")
-parser.add_argument("--block", required=True, help="module whose netlist stands in for its RTL")
-parser.add_argument("--netlist", required=True)
+parser.add_argument("--block", required=True, help="hardened block whose instances are counted apart")
+parser.add_argument("--netlists", nargs="+", required=True, help="netlists that stand in for the RTL of their modules")
 parser.add_argument("--cells", required=True, help="cell models")
 parser.add_argument("--runs", nargs="+", required=True)
 parser.add_argument("--output", required=True)
@@ -18,24 +18,28 @@ output = pathlib.Path(arguments.output)
 
 
 def give_up(reason):
-    print(f"CHECK {arguments.block}.power: FAIL not measured: {reason}")
+    print(f"CHECK {design.get('top', 'design')}.power: FAIL not measured: {reason}")
     sys.exit(1)
 
 
+design = {}
 try:
     design = json.loads(pathlib.Path(arguments.design).read_text())
     signoff = tomllib.loads(pathlib.Path(arguments.signoff).read_text())
-    netlist = pathlib.Path(arguments.netlist).read_text()
+    netlists = {name: pathlib.Path(name).read_text() for name in arguments.netlists}
 except (OSError, ValueError) as error:
     give_up(error)
 bench = design["bench"]
 
 # SOURCES
-# The netlist replaces the RTL file that declares the block, and the SRAM
-# models are the ones that sign-off simulates with.
-declared = set(re.findall(r"^\s*module\s+(\w+)", netlist, re.M))
-if arguments.block not in declared:
-    give_up(f"{arguments.netlist} declares no module {arguments.block}")
+# The netlists replace the RTL files that declare their modules, and the SRAM
+# models are the ones that sign-off simulates with. RTL modules that no
+# netlist instantiates any more stay in the list unused.
+modules_of = {name: set(re.findall(r"^\s*module\s+(\w+)", text, re.M)) for name, text in netlists.items()}
+declared = set().union(*modules_of.values())
+for needed in (design["top"], arguments.block):
+    if needed not in declared:
+        give_up(f"no netlist declares {needed}")
 files = []
 replaced = []
 for name in design["files"]:
@@ -45,19 +49,19 @@ for name in design["files"]:
     else:
         files.append(name)
 if not replaced:
-    give_up(f"no RTL file declares {arguments.block}")
+    give_up("no RTL file declares a module of the netlists")
 models = [model for macro in signoff.get("macro", []) for model in macro.get("model", [])]
 bench_files = bench["files"] + [model for model in models if model not in bench["files"]]
 
 # INSTANCES
-# Every instance of the block in the top module is dumped.
-top_file = next(name for name in design["files"] if re.search(rf"^\s*module\s+{design['top']}\b",
-                                                                 pathlib.Path(name).read_text(), re.M))
-instances = re.findall(rf"^\s*{arguments.block}\s+(?:#\s*\(.*?\)\s*)?(\w+)\s*\(", pathlib.Path(top_file).read_text(),
-                       re.M | re.S)
+# The whole design is dumped. The top's activity is read below the bench's
+# dut, where every block instance keeps only its pins, and the block's
+# activity is summed over its instances.
+top_netlist = next(name for name, modules in modules_of.items() if design["top"] in modules)
+instances = re.findall(rf"^\s*{arguments.block}\s+(\w+)\s*\(", netlists[top_netlist], re.M)
 if not instances:
-    give_up(f"{top_file} holds no instance of {arguments.block}")
-scopes = [f"bench.dut.{instance}" for instance in instances]
+    give_up(f"{top_netlist} holds no instance of {arguments.block}")
+scopes = [f"power_bench.bench.dut.{instance}" for instance in instances]
 
 # RUNS
 # Each run takes its plusargs from the testbench's list, found by its name.
@@ -72,12 +76,13 @@ output.mkdir(parents=True, exist_ok=True)
 (output / "setup.svh").write_text(
     "`timescale 1ns / 1ps\n"
     f"`define POWER_BENCH {bench['top']}\n"
-    f"`define POWER_SCOPES {', '.join(scopes)}\n")
+    "`define POWER_SCOPES bench.dut\n")
 include = [f"+incdir+{folder}" for folder in bench.get("inc", [])]
 (output / "files.f").write_text("\n".join(
-    include + [str(output / "setup.svh"), "scripts/checks/power_dump.sv"] + files + [arguments.netlist, arguments.cells]
+    include + [str(output / "setup.svh"), "scripts/checks/power_dump.sv"] + files + arguments.netlists + [arguments.cells]
     + bench_files) + "\n")
-(output / "scopes").write_text(" ".join(f"power_bench.{scope}" for scope in scopes) + "\n")
+(output / "block.scopes").write_text(" ".join(scopes) + "\n")
+(output / "top.scopes").write_text(" ".join(f"--prune {scope}" for scope in scopes) + " power_bench.bench.dut\n")
 for run, entry in plusargs.items():
     (output / f"{run}.plusargs").write_text(entry + "\n")
-print(f"{arguments.netlist} replaces {' '.join(replaced)}; {len(scopes)} instances dumped: {' '.join(instances)}")
+print(f"{' '.join(arguments.netlists)} replace {' '.join(replaced)}; {arguments.block} instances: {' '.join(instances)}")

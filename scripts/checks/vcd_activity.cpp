@@ -77,24 +77,39 @@ std::string escaped(std::string_view name)
 int main(int argc, char **argv)
 {
     if (argc < 4)
-        fail("usage: vcd_activity DUMP OUTPUT SCOPE...");
+        fail("usage: vcd_activity DUMP OUTPUT [--prune SCOPE]... SCOPE...");
     const char *dump_path = argv[1];
     const char *output_path = argv[2];
 
     // Scope names may hold dots of their own, as a flattened netlist's
     // instances do, so only the scopes given here are split at dots.
-    std::vector<std::vector<std::string>> scopes;
-    for (int index = 3; index < argc; index++) {
+    auto split_scope = [](const std::string &scope) {
         std::vector<std::string> names;
-        std::string scope = argv[index];
         size_t from = 0;
         for (size_t dot = scope.find('.'); dot != std::string::npos; dot = scope.find('.', from)) {
             names.push_back(scope.substr(from, dot - from));
             from = dot + 1;
         }
         names.push_back(scope.substr(from));
-        scopes.push_back(names);
+        return names;
+    };
+
+    // A pruned scope keeps its own variables, the pins of a hardened block,
+    // and loses everything in the scopes below it.
+    std::vector<std::vector<std::string>> scopes;
+    std::vector<std::vector<std::string>> pruned;
+    for (int index = 3; index < argc; index++) {
+        std::string word = argv[index];
+        if (word == "--prune") {
+            if (++index == argc)
+                fail("--prune needs a scope");
+            pruned.push_back(split_scope(argv[index]));
+        } else {
+            scopes.push_back(split_scope(word));
+        }
     }
+    if (scopes.empty())
+        fail("no scope given");
 
     int file = open(dump_path, O_RDONLY);
     struct stat status;
@@ -132,6 +147,11 @@ int main(int argc, char **argv)
                 fail("unbalanced $upscope");
             stack.pop_back();
         } else if (words[0] == "$var" && words.size() >= 5) {
+            bool below_pruned = false;
+            for (const std::vector<std::string> &scope : pruned)
+                below_pruned |= stack.size() > scope.size() && std::equal(scope.begin(), scope.end(), stack.begin());
+            if (below_pruned)
+                continue;
             int owner = -1;
             std::string below;
             for (size_t index = 0; index < scopes.size() && owner < 0; index++) {
