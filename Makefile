@@ -234,7 +234,19 @@ signoff:
 	$(MAKE) signoff_level LEVEL=twe_tile
 	$(MAKE) views LEVEL=twe_tile
 	$(MAKE) signoff_level LEVEL=twe_cluster
-	$(MAKE) -k checks LEVEL=twe_tile checks LEVEL=twe_cluster check_flat
+	$(MAKE) -k own_checks
+
+# A level is a make variable, so each level's checks run in a make of their
+# own.
+OWN_CHECKS := checks_twe_tile checks_twe_cluster check_flat xcheck
+.PHONY: own_checks xcheck $(filter checks_%,$(OWN_CHECKS))
+own_checks: $(OWN_CHECKS)
+
+checks_twe_tile checks_twe_cluster: checks_%:
+	$(MAKE) checks LEVEL=$*
+
+xcheck:
+	tests/xcheck
 
 # The views handed to chip integration, from the last routed layout and the
 # parasitics of the level's whole sign-off run.
