@@ -228,12 +228,15 @@ image_routed: $(BUILD)/final.odb
 
 # WHOLE SIGN-OFF AND HAND-OFF
 # Every level from a clean checkout to GDS and its whole sign-off run, the
-# tile first since the cluster's run needs the tile's, then the project's own
-# checks. The own checks keep going past a miss and fail at the end.
+# tile first since the cluster's run needs the tile's, then the hand-off views
+# of both and the project's own checks. The own checks keep going past a miss
+# and fail at the end.
 signoff:
 	$(MAKE) signoff_level LEVEL=twe_tile
 	$(MAKE) views LEVEL=twe_tile
 	$(MAKE) signoff_level LEVEL=twe_cluster
+	$(MAKE) handoff LEVEL=twe_tile
+	$(MAKE) handoff LEVEL=twe_cluster
 	$(MAKE) -k own_checks
 
 # A level is a make variable, so each level's checks run in a make of their
@@ -249,17 +252,16 @@ xcheck:
 	tests/xcheck
 
 # The views handed to chip integration, from the last routed layout and the
-# parasitics of the level's whole sign-off run.
+# parasitics of the level's whole sign-off run. The platform's extraction
+# rules have a single corner, so one SPEF serves SS, TT and FF.
 HANDOFF = build/handoff/$(LEVEL)
-handoff: $(BUILD)/final.gds
+handoff: $(BUILD)/final.gds $(VIEWS)
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(BUILD)/final.gds $(BUILD)/final.v $(HANDOFF)/
+	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/$(LEVEL).scandef $(VIEWS) $(HANDOFF)/
 	cp constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc $(HANDOFF)/
-	cp build/signoff/$(LEVEL)/parasitics/SS.spef build/signoff/$(LEVEL)/parasitics/TT.spef \
-	    build/signoff/$(LEVEL)/parasitics/FF.spef $(HANDOFF)/
-	$(if $(filter twe_tile,$(LEVEL)),cp $(BUILD)/twe_tile.lef $(BUILD)/twe_tile_ss.lib $(BUILD)/twe_tile_tt.lib \
-	    $(BUILD)/twe_tile_ff.lib $(BUILD)/twe_tile.scandef $(HANDOFF)/)
-	$(if $(filter twe_cluster,$(LEVEL)),cp $(BUILD)/twe_cluster.scandef $(HANDOFF)/)
+	cmp -s build/signoff/$(LEVEL)/parasitics/SS.spef build/signoff/$(LEVEL)/parasitics/FF.spef
+	cp build/signoff/$(LEVEL)/parasitics/SS.spef $(HANDOFF)/$(LEVEL).spef
 
 build:
 	mkdir -p build
