@@ -505,6 +505,36 @@
         directed_refusals();
         directed_wrap();
         directed_addresses();
+        directed_read_before_run();
+    endtask
+
+    // State read as the last access before a run, then neighbour stalls. The read's
+    // answer and the run must not disturb each other.
+    task automatic directed_read_before_run();
+        program_settings_t settings = default_settings();
+        settings.index_span = 4;
+        program_under_test.make_random(100, 111, 8'hFF, settings);
+        load_program(program_under_test);
+        for (int t = 0; t < 8; t++)
+            void'(post_model(OP_TWRITE, t, 'h0E8, 64'(make_net(V_ONE, 11'(7 * t), 11'(900 + t)))));
+        wait_all();
+        for (int t = 0; t < 8; t++)
+            void'(post_model(OP_TREAD, t, 'h0E8, 64'h0));
+        wait_all();
+        configure(100, 111, 100, 0, 6, 8'hFF);
+        start_run();
+        for (int n = 0; n < 12; n++) begin
+            repeat (between(1, 9)) @(posedge vif.clk);
+            vif.nbr_stop_req_in <= 1'b1;
+            wait_ack(1'b1, 200);
+            repeat (between(0, 3)) @(posedge vif.clk);
+            vif.nbr_stop_req_in <= 1'b0;
+            wait_ack(1'b0, 60);
+        end
+        finish_and_compare(1'b0, 0, 1'b0);
+        for (int t = 0; t < 8; t++)
+            void'(post_model(OP_TREAD, t, 'h0E8, 64'h0));
+        wait_all();
     endtask
 
     // The model itself on the glitch example of the specification
