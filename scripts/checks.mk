@@ -132,7 +132,7 @@ FAULT_CLUSTER_DEF = $(or $(CLUSTER_DEF),build/twe_cluster/placed.def)
 FAULT_SCAN_NETLIST = $(call latest,twe_tile,$(SCAN_CHECK_STAGES),v)
 plant = $(CHECK_PYTHON) tests/checks/layout_faults.py $(1) $(2) $(FAULTS_OUT)/$(1).def &&
 
-check_faults: check_faults_layout check_faults_latency check_faults_scan check_faults_power check_faults_flat
+check_faults: check_faults_layout check_faults_latency check_faults_scan check_faults_power check_faults_flat check_faults_skew
 
 .PHONY: check_faults_layout check_faults_latency check_faults_scan
 check_faults_layout:
@@ -269,7 +269,7 @@ FLAT_OUT = build/twe_cluster/checks/flat
 FLAT_LIBS_SS = $(SS_LIBS) $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib
 FLAT_LIBS_FF = $(FF_LIBS) $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib
 
-.PHONY: check_flat check_flat_SS check_flat_FF check_faults_flat
+.PHONY: check_flat check_flat_SS check_flat_FF check_faults_flat check_faults_skew
 check_flat: check_flat_SS check_flat_FF
 
 check_flat_SS check_flat_FF: check_flat_%:
@@ -286,3 +286,17 @@ check_faults_flat:
 	$(call expect_failure,twe_cluster.flat_SS,$(FLAT_OUT)/fault/SS.log,FLAT_CORNER=SS FLAT_LIBS='$(FLAT_LIBS_SS)' \
 	    FLAT_TILE_DIR=build/signoff/twe_tile FLAT_TOP_DIR=build/signoff/twe_cluster \
 	    FLAT_SDC=$(FLAT_OUT)/fault/fast.sdc sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl)
+
+# The bad input for the skew is the functional SDC with the clock cells of
+# one tile twice as slow, which delays its registers' clock by about the
+# tile's insertion (234 ps at SS). The skew line itself must fail.
+check_faults_skew:
+	@mkdir -p $(FLAT_OUT)/fault
+	{ cat constraints/twe_cluster_func.sdc; \
+	  echo 'set_timing_derate -early -clock -cell_delay 2.0 [get_cells u_tile_3/*]'; \
+	  echo 'set_timing_derate -late -clock -cell_delay 2.0 [get_cells u_tile_3/*]'; } > $(FLAT_OUT)/fault/slow_tile.sdc
+	$(call expect_failure,twe_cluster.tile_skew_SS,$(FLAT_OUT)/fault/skew.log,FLAT_CORNER=SS FLAT_LIBS='$(FLAT_LIBS_SS)' \
+	    FLAT_TILE_DIR=build/signoff/twe_tile FLAT_TOP_DIR=build/signoff/twe_cluster \
+	    FLAT_SDC=$(FLAT_OUT)/fault/slow_tile.sdc sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl)
+	@grep '^CHECK twe_cluster.tile_skew_SS: FAIL [0-9]' $(FLAT_OUT)/fault/skew.log \
+	    || { echo "CHECK fault.twe_cluster.tile_skew_SS: FAIL the skew line did not fail, see $(FLAT_OUT)/fault/skew.log"; exit 1; }
