@@ -11,3 +11,7 @@ twe_cluster-route-2,twe_cluster,final,127.7,0.0,6.3,0,0,5164.3,extracted; SS set
 twe_cluster-route-3,twe_cluster,final,127.2,0.0,6.3,0,0,5164.3,extracted; fill in SRAM strips and six bump straps a line; sign-off setup +138.6 SS and hold +6.5 FF
 twe_tile-signoff-3,twe_tile,signoff,41.5,0.0,7.5,0,0,3950.3,SIGNOFF PASS on the layout of twe_tile-route-1 with the testbench fixes
 twe_cluster-signoff-4,twe_cluster,signoff,138.6,0.0,6.5,0,0,5180.4,SIGNOFF PASS on the layout of twe_cluster-route-3 with twe_tile-signoff-3
+signoff-full-1,twe_tile,signoff,41.5,0.0,7.5,0,0,3950.3,make signoff from a clean clone at 1345cbd; SIGNOFF PASS; layout byte for byte that of twe_tile-route-1
+signoff-full-1,twe_cluster,signoff,138.6,0.0,6.5,0,0,5180.4,make signoff from a clean clone at 1345cbd; SIGNOFF PASS; own checks ran for the cluster alone
+signoff-full-2,twe_tile,signoff,41.5,0.0,7.5,0,0,3950.3,make signoff from a clean clone at 08cb2b2; SIGNOFF PASS
+signoff-full-2,twe_cluster,signoff,138.6,0.0,6.5,0,0,5180.4,make signoff from a clean clone at 08cb2b2; SIGNOFF PASS; every own check passes but the top's instance count
