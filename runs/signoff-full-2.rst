@@ -42,9 +42,12 @@ two_tiles  3.052       7.857        10.909      0.307
 The estimate on the tiles alone had given 0.5% and 25.4%. At idle the top's
 clock tree and its ungated registers (host link pointers and synchronizers,
 run control, fetch counter) are nearly all of the power, as the plan
-expected (about 6% idle, 31% for two tiles). About 9% of the top's pins sit
-at X for part of the idle window, mostly behind SRAMs that are not enabled,
-and count as not toggling.
+expected (about 6% idle, 31% for two tiles).
+
+Signals at X for part of a window count as not toggling. The idle run has
+the most of them: 31,833 of the 364,791 signals in the top's activity file,
+which also holds each tile's own nets. Where they lie was not analysed
+further, so their share of the top's cell pins is not known.
 
 What failed or was not checked
 ------------------------------
