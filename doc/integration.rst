@@ -74,7 +74,8 @@ pin, within the 3% of the specification at 1.25 times full load.
 
 At full load (every tile issuing every cycle) the standard cells draw
 35.5 mW at TT, 4.6 mW in the top and 31.0 mW in the eight tiles, from the
-activity of the workload run on the final netlists. The SRAMs add an
+activity of the workload run on the final netlists (own power check of run
+signoff-full-2). The SRAMs add an
 estimated 44 mW at full access (3.0 mW per 256x128, 2.0 mW per 256x64). Idle
 standard-cell power is 6.9% of full load, and two running tiles draw 30.7%.
 
@@ -82,7 +83,8 @@ Clocks and timing
 -----------------
 
 ============  ==========  ====================================================
-clock         period      insertion at the cluster's registers (SS, TT, FF)
+clock         period      insertion at the cluster's registers (SS, TT, FF),
+                          sign-off of run signoff-full-2
 ============  ==========  ====================================================
 ``clk``       1.176 ns    631, 463 and 364 ps, balanced to the tiles' registers
 ``host_clk``  1.6 ns      187, 130 and 99 ps
