@@ -58,3 +58,8 @@ output_pct = [0, 50]
 figure = "throughput_geval_per_s"
 value = "bench_evaluations_per_cycle * 0.85"   # eight tiles, one gate each per cycle at 0.85 GHz
 min = 6.8
+
+# OUTLINE AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"
+max = 113263                       # 274.536 x 412.560 um
