@@ -127,8 +127,8 @@ Verification.
        bumps modelled as pad areas. The split is 0.3% for the tile and 2.1%
        for the top.
      - IR run of the cluster floorplan with SRAM powers and real bump
-       sources (next milestone, as it needs the routed grid), sign-off ir at
-       both levels
+       sources, run once the grid was routed (twe_cluster-ir-1), sign-off
+       ir at both levels
      - IR run twe_cluster-ir-1 0.89%; sign-off ir at the cluster
    * - DR-9
      - A pause changes what a slot reads from an entry being overwritten.

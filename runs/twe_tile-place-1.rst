@@ -4,8 +4,8 @@ twe_tile-place-1: tile placed at 1,176 ps
 The tile (``BANK_DEPTH`` 48) was taken by ``make place LEVEL=twe_tile`` from RTL
 to a legal placed database at the SS corner, with scan flops swapped in, the
 clock gates of the RTL, 5% early and late derates, 35 ps of setup uncertainty
-and every signal port at 765 ps. Clocks are ideal, since the tree comes in the
-next milestone. The netlist after global placement was proved equal to the RTL
+and every signal port at 765 ps. Clocks are ideal here, since the tree is built
+by the later clock tree stage (twe_tile-route-1). The netlist after global placement was proved equal to the RTL
 by ``make equiv``.
 
 Results
