@@ -126,11 +126,11 @@ check_scan:
 
 # BAD INPUTS
 # Each check meets a copy of a real input with one fault planted by a
-# generator in tests/checks/.
+# generator in tests/cases/.
 FAULT_TILE_DEF = $(or $(TILE_DEF),build/twe_tile/placed.def)
 FAULT_CLUSTER_DEF = $(or $(CLUSTER_DEF),build/twe_cluster/placed.def)
 FAULT_SCAN_NETLIST = $(call latest,twe_tile,$(SCAN_CHECK_STAGES),v)
-plant = $(CHECK_PYTHON) tests/checks/layout_faults.py $(1) $(2) $(FAULTS_OUT)/$(1).def &&
+plant = $(CHECK_PYTHON) tests/cases/layout_faults.py $(1) $(2) $(FAULTS_OUT)/$(1).def &&
 
 check_faults: check_faults_layout check_faults_latency check_faults_scan check_faults_power check_faults_flat check_faults_skew
 
@@ -148,7 +148,7 @@ check_faults_latency: SIM_LOG = $(FAULTS_OUT)/latency/simulation.log
 check_faults_latency:
 	@$(call require_simulator,twe_cluster.latency)
 	@mkdir -p $(FAULTS_OUT)/latency
-	@$(CHECK_PYTHON) tests/checks/late_import.py rtl/twe_tile.sv $(FAULTS_OUT)/latency/twe_tile.sv > $(FAULTS_OUT)/latency/plant.log
+	@$(CHECK_PYTHON) tests/cases/late_import.py rtl/twe_tile.sv $(FAULTS_OUT)/latency/twe_tile.sv > $(FAULTS_OUT)/latency/plant.log
 	@printf '%s\n' $(patsubst rtl/twe_tile.sv,$(FAULTS_OUT)/latency/twe_tile.sv,$(LATENCY_FILES)) > $(SIM_FILES)
 	$(call expect_failure,twe_cluster.latency,$(FAULTS_OUT)/latency/check.log,$(SIMULATE_AND_SHOW))
 
@@ -161,7 +161,7 @@ check_faults_scan:
 	@mkdir -p $(FAULTS_OUT)/scan
 	@$(CELL_MODELS_RUN) --output $(FAULTS_OUT)/scan/cells.v > $(FAULTS_OUT)/scan/cells.log
 	@$(call scan_setup,twe_tile,$(FAULTS_OUT)/scan/setup.svh) > $(FAULTS_OUT)/scan/setup.log || { cat $(FAULTS_OUT)/scan/setup.log; exit 1; }
-	@$(CHECK_PYTHON) tests/checks/short_chain.py $(FAULT_SCAN_NETLIST) build/twe_tile/twe_tile.chains \
+	@$(CHECK_PYTHON) tests/cases/short_chain.py $(FAULT_SCAN_NETLIST) build/twe_tile/twe_tile.chains \
 	    $(FAULTS_OUT)/scan/short.v > $(FAULTS_OUT)/scan/plant.log
 	@printf '%s\n' $(FAULTS_OUT)/scan/setup.svh scripts/checks/scan_shift_tb.sv $(FAULTS_OUT)/scan/short.v \
 	    $(FAULTS_OUT)/scan/cells.v > $(SIM_FILES)
