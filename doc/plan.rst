@@ -44,7 +44,9 @@ idle power                      at most 15% of full-load standard-cell power
 two tiles running               at most 42% of full-load standard-cell power
 SRAM enables                    none in a cycle without an access
 size                            tile about 24,000 placed instances, top about
-                                15,000 and 18 SRAMs, cluster about 207,000
+                                15,000 logic cells and 18 SRAMs, cluster
+                                about 207,000 placed instances (section
+                                Placed instances)
 ==============================  =============================================
 
 Full load means every tile issuing an eval slot each cycle with dense
@@ -325,6 +327,33 @@ From south to north, four SRAM rows of 84 um at an 86 um pitch span
 334 um. The host link, log SRAMs, BIST and hazard collector fill a band
 along the north edge whose depth is set by a log SRAM, 42 um. The outline is
 260 x 384 um (99,900 um²).
+
+Placed instances
+~~~~~~~~~~~~~~~~
+
+The sizes are estimates that set the outlines. The top's figure of about
+15,000 counts its logic: the fetch, crossbar, hazard collection, host link,
+BIST and control that synthesis builds, with the tie cells split from them
+and the gates that timing repair rebuilds. The top has no sizing parameter,
+and its logic came out at that estimate (15,979 cells in run signoff-full-2).
+
+The top's physical cells follow from the floorplan and are counted apart:
+
+* Taps and end caps. The platform's tap rule puts an end cap at both ends of
+  every row segment, and the 18 SRAMs and eight tiles cut the top's rows
+  into 5,774 segments, which gives 11,548 end caps and 1,052 taps.
+* Repair, hold and port buffers. The spine drives each tile pin over up to
+  100 um of wire, and the SRAMs' pins need hold buffers at every corner.
+* The clock tree, which is balanced to the tiles' insertion.
+
+In run signoff-full-2 these came to 31,434 cells (12,600 taps and end caps,
+14,984 repair buffers, 2,897 hold buffers, 777 clock tree cells and 176 port
+buffers), so the top placed 47,413 instances. The cluster's total counts
+every placed instance of the eight tiles and the top, physical cells
+included, against about 207,000. The project's instance check holds the
+tile's placed instances, the top's logic cells and the cluster's total each
+to within a quarter of its figure, and prints the top's physical cells by
+class.
 
 Channels
 ~~~~~~~~

@@ -139,6 +139,7 @@ check_faults_layout:
 	@mkdir -p $(FAULTS_OUT)
 	$(call expect_failure,twe_tile.slvt_share,$(FAULTS_OUT)/slvt.log,$(call plant,slvt,$(FAULT_TILE_DEF)) $(call slvt_run,twe_tile) $(FAULTS_OUT)/slvt.def)
 	$(call expect_failure,twe_tile.instances,$(FAULTS_OUT)/instances.log,$(call plant,instances,$(FAULT_TILE_DEF)) $(INSTANCES_RUN) $(FAULTS_OUT)/instances.def)
+	$(call expect_failure,twe_cluster.top_logic_instances,$(FAULTS_OUT)/top_logic.log,$(call plant,top_logic,$(FAULT_CLUSTER_DEF)) $(INSTANCES_RUN) $(FAULT_TILE_DEF) --cluster-def $(FAULTS_OUT)/top_logic.def)
 	$(call expect_failure,twe_tile.utilization,$(FAULTS_OUT)/utilization.log,$(call plant,utilization,$(FAULT_TILE_DEF)) CHECK_DEF=$(FAULTS_OUT)/utilization.def $(UTILIZATION_RUN))
 	$(call expect_failure,twe_cluster.channels,$(FAULTS_OUT)/channels.log,$(call plant,channels,$(FAULT_CLUSTER_DEF)) CHECK_DEF=$(FAULTS_OUT)/channels.def $(CHANNELS_RUN))
 

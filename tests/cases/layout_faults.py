@@ -3,7 +3,7 @@ import re
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("fault", choices=["slvt", "instances", "utilization", "channels"])
+parser.add_argument("fault", choices=["slvt", "instances", "top_logic", "utilization", "channels"])
 parser.add_argument("source")
 parser.add_argument("target")
 arguments = parser.parse_args()
@@ -39,6 +39,15 @@ def instances():
     lines[start:end] = [f"COMPONENTS {len(kept)} ;"] + kept
 
 
+# TOP LOGIC
+# Repair and hold buffers lose the prefixes that layout gives them, as if
+# synthesis had made them, so the top's logic count doubles.
+def top_logic():
+    start, end = components()
+    for index in range(start + 1, end):
+        lines[index] = re.sub(r"^(\s*- )(load_slew|rebuffer|max_length|hold)(\d)", r"\1_\3", lines[index])
+
+
 # UTILIZATION
 # The die and the rows are doubled in height, so the same cells fill half
 # the core.
@@ -69,6 +78,6 @@ def channels():
     sys.exit(f"{arguments.source}: no placed u_tile_1")
 
 
-{"slvt": slvt, "instances": instances, "utilization": utilization, "channels": channels}[arguments.fault]()
+{"slvt": slvt, "instances": instances, "top_logic": top_logic, "utilization": utilization, "channels": channels}[arguments.fault]()
 open(arguments.target, "w").write("\n".join(lines))
 print(f"{arguments.target}: {arguments.fault} fault planted in a copy of {arguments.source}")
