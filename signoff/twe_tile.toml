@@ -40,3 +40,13 @@ name = ["*"]
 modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
+
+# POWER
+# The tile is simulated in the cluster's bench. Full load is the workload's
+# steady state between its two PERF reads, the same window as the cluster's,
+# so that the tile's power and its drop are those of every tile issuing each
+# cycle.
+[power]
+workload = "test=workload,seed=1"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
