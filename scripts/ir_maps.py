@@ -265,8 +265,11 @@ def draw(net, top, names, xs, ys, drop, supply, supply_note, outline, boxes, bum
 
     # Worst point
     axes.scatter(xs[worst], ys[worst], marker="*", s=150, c="red", edgecolors="white", linewidths=0.8, zorder=5)
-    axes.annotate(f"{drop[worst]:.2f} mV", (xs[worst], ys[worst]), xytext=(6, 6), textcoords="offset points",
-                  fontsize=7, color="black", bbox={"boxstyle": "round,pad=0.2", "facecolor": "white", "linewidth": 0.5}, zorder=6)
+    inward_x = -1 if xs[worst] > left + width / 2 else 1
+    inward_y = -1 if ys[worst] > bottom + height / 2 else 1
+    axes.annotate(f"{drop[worst]:.2f} mV", (xs[worst], ys[worst]), xytext=(7 * inward_x, 7 * inward_y), textcoords="offset points",
+                  ha="right" if inward_x < 0 else "left", va="top" if inward_y < 0 else "bottom", fontsize=7,
+                  bbox={"boxstyle": "round,pad=0.2", "facecolor": "white", "linewidth": 0.5}, zorder=6)
 
     axes.set_xlim(left - width * 0.02, right + width * 0.02)
     axes.set_ylim(bottom - height * 0.02, upper + height * 0.02)
