@@ -226,6 +226,27 @@ image_routed: $(BUILD)/final.odb
 	    || { tail $(BUILD)/logs/image_routed.log; exit 1; }
 
 
+# IR DROP MAPS
+# Static drop of one level's sign-off run on VDD and VSS, drawn over the
+# outline into doc/images. IR_NAME names the run in the captions and the file
+# names. Matplotlib comes from a virtual environment under build/.
+IR_RUN ?= build/signoff/$(LEVEL)
+IR_NAME ?=
+IR_BUMPS ?= $(wildcard build/$(LEVEL)/bumps.csv)
+IR_VENV ?= build/venv
+IR_PYTHON = $(IR_VENV)/bin/python
+.PHONY: ir_maps
+
+$(IR_PYTHON):
+	python3 -m venv $(IR_VENV)
+	$(IR_VENV)/bin/pip install --quiet matplotlib==3.11.2
+
+ir_maps: | $(IR_PYTHON)
+	@test -n "$(IR_NAME)" || { echo "ir_maps needs IR_NAME, the name of the run in $(IR_RUN)"; exit 1; }
+	OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1 $(IR_PYTHON) -B scripts/ir_maps.py $(IR_RUN) --name $(IR_NAME) \
+	    $(if $(strip $(MACRO_LEFS)),--lef $(MACRO_LEFS)) $(if $(BLACKBOX_$(LEVEL)),--tile $(BLACKBOX_$(LEVEL))) \
+	    $(if $(MACROS_$(LEVEL)),--sram $(MACROS_$(LEVEL))) $(if $(IR_BUMPS),--bumps $(IR_BUMPS))
+
 # WHOLE SIGN-OFF AND HAND-OFF
 # Every level from a clean checkout to GDS and its whole sign-off run, the
 # tile first since the cluster's run needs the tile's, then the hand-off views
