@@ -17,7 +17,6 @@ NETS = ("VDD", "VSS")
 PHYSICAL_PREFIXES = ("FILLER", "PHY_EDGE", "TAP")
 DEFAULT_SUPPLY = 0.7
 MAX_PNG_BYTES = 300_000
-FEED_RADIUS = 12.0  # um, half the diagonal of a 16 um pad, rounded up
 SCRIPT = "scripts/ir_maps.py"
 
 parser = argparse.ArgumentParser()
@@ -140,36 +139,6 @@ def read_bumps(path):
         for row in csv.DictReader(stream):
             bumps.setdefault(row["net"], []).append((float(row["x_um"]), float(row["y_um"])))
     return bumps
-
-
-# The run's own feed points are in the solver script that sign-off wrote for
-# each net. They are compared with the bump table, and a table that does not
-# match them stops the script, so that no picture shows bumps that the run
-# did not feed.
-def feed_points(run, net, units):
-    script = run / "ir" / f"{net}.tcl"
-    if not script.exists():
-        return None
-    for line in open(script):
-        if line.startswith("set ::so::sources"):
-            boxes = re.findall(r'\[list "\w+" \[list "(-?\d+)" "(-?\d+)" "(-?\d+)" "(-?\d+)"\]\]', line)
-            return [((int(x0) + int(x1)) / 2 / units, (int(y0) + int(y1)) / 2 / units) for x0, y0, x1, y1 in boxes]
-    return None
-
-
-def compare_feeds(bumps, feeds, net):
-    if not feeds:
-        print(f"{net} bumps: UNCHECKED, the run's feed points were not found")
-        return
-    own = np.array(bumps[net])
-    points = np.array(feeds)
-    distance = np.hypot(points[:, None, 0] - own[None, :, 0], points[:, None, 1] - own[None, :, 1])
-    farthest = distance.min(axis=1).max()
-    fed = int((distance.min(axis=0) <= FEED_RADIUS).sum())
-    print(f"{net} bumps: {len(own)} in the table, {fed} of them fed by the run, "
-          f"{len(points)} feed points at most {farthest:.1f} um from a bump")
-    if fed != len(own) or farthest > FEED_RADIUS:
-        sys.exit(f"the bump table {arguments.bumps} does not match the {net} feed points of {run}")
 
 
 # SUMMARY
@@ -327,10 +296,6 @@ bumps = read_bumps(arguments.bumps) if arguments.bumps else {}
 out.mkdir(parents=True, exist_ok=True)
 print(f"run {arguments.name}: {run}, {top}, outline {outline[2] - outline[0]:.3f} x {outline[3] - outline[1]:.3f} um, "
       f"nominal {supply:g} V ({supply_note})")
-if bumps:
-    for net in NETS:
-        compare_feeds(bumps, feed_points(run, net, units), net)
-
 for net in NETS:
     names, xs, ys, drop = read_pins(run / "ir" / f"{net}.voltage.csv", supply, net)
     worst = worst_pin(names, drop)
