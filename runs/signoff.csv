@@ -36,7 +36,7 @@ twe_tile,excepted_endpoints,0
 twe_tile,exceptions,2
 twe_tile,hold_slack_ns,0.007516
 twe_tile,period_ns,1.176
-twe_tile,power_mw,0.872787
+twe_tile,power_mw,3.86416
 twe_tile,setup_slack_ns,0.041484
 twe_tile,synth_cells,17306
 twe_tile,timed_endpoints,21642
