@@ -294,9 +294,14 @@
     task automatic run_bist();
         initial_reset();
         run_one_bist(1'b0, 0, 0, 0, 0);
-        run_one_bist(1'b1, KIND_DMEM, 5, 8'h9C, 77);
-        run_one_bist(1'b1, KIND_IMEM, 2, 8'h03, 0);
-        run_one_bist(1'b1, KIND_LOG, 1, 8'hF1, 63);
+
+        // One stuck bit in each SRAM in turn, at a random address and bit
+        for (int number = 0; number < 18; number++) begin
+            int kind = (number < 8) ? KIND_IMEM : (number < 16) ? KIND_DMEM : KIND_LOG;
+            int index = (number < 8) ? number : (number < 16) ? number - 8 : number - 16;
+            int width = (kind == KIND_DMEM) ? 128 : 64;
+            run_one_bist(1'b1, kind, index, $urandom_range(255), $urandom_range(width - 1));
+        end
         run_one_bist(1'b0, 0, 0, 0, 0);
 
         // The SRAMs serve normal work after the tests
@@ -331,8 +336,12 @@
                 fail("BIST does not finish");
         end while (!status[5]);
         read_register(R_BIST_RESULT, result);
-        $display("BENCH NOTE BIST with %0d stuck bits: STATUS %h BIST_RESULT %h after %0d cycles",
-                 faulty, status[15:0], result[15:0], core_cycles - waited);
+        if (faulty)
+            $display("BENCH NOTE BIST with a stuck bit in SRAM %0d address %02h bit %0d: STATUS %h BIST_RESULT %h (SRAM %0d address %02h) after %0d cycles",
+                     number, 8'(address), bit_number, status[15:0], result[15:0], result[6:2], result[15:8], core_cycles - waited);
+        else
+            $display("BENCH NOTE BIST with no stuck bit: STATUS %h BIST_RESULT %h after %0d cycles",
+                     status[15:0], result[15:0], core_cycles - waited);
         if (status[1] || status[4])
             fail("the cluster is still busy after BIST is done");
         if (!result[0])
