@@ -506,6 +506,10 @@
         directed_wrap();
         directed_addresses();
         directed_read_before_run();
+        directed_start_while_held();
+        directed_requests_in_run();
+        directed_writes_after_stop();
+        directed_bist_behind_records();
     endtask
 
     // State read as the last access before a run, then neighbour stalls. The read's
