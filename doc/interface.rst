@@ -431,3 +431,96 @@ blocks within 3 host_clk cycles of host_rst_n falling and within 3 clk +
 rst_n falling and within 3 host_clk + 3 clk cycles of host_rst_n falling. A
 beat that crosses a host port within that blocking time may be delivered or
 dropped, but never twice and never after the sequence.
+
+Requests that meet
+------------------
+
+Some resources serve more than one requester. The table gives every place
+where two requests can arrive in the same cycle, what the cluster does, and
+the bench run that reaches the case and checks the outcome. Where the refusal
+rules keep two requests apart, the outcome column gives what the RTL would do
+if they met, and the run checks that they do not.
+
+====================  ======================  ================================  ====================
+place                 requests in one cycle   outcome                           bench run
+====================  ======================  ================================  ====================
+state bank 0          home write, state       The home write is kept and a      test=directed,seed=8
+                      write                   state write to any entry of the
+                                              bank is lost. They never meet,
+                                              because state writes are
+                                              refused while busy, and busy
+                                              lasts until the last import is
+                                              written.
+state banks 1 to 3    import, state write     The import is kept and the        test=directed,seed=8
+                                              state write is lost, kept apart
+                                              as in bank 0. A home write and
+                                              an import never share a bank.
+tile pin 0 select     slot at T0, state read  The slot takes the select and     test=directed,seed=8
+                                              the read would return its pin 0
+                                              net. They never meet, because
+                                              state reads are refused while
+                                              busy.
+program SRAMs         fetch or delay read,    The write takes the port. They    test=directed,seed=8
+                      IWRITE or DWRHI         never meet, because program
+                                              writes are refused while busy.
+log SRAM              record write, drain     Never the same log. The logs      test=log_backpressure,seed=6
+                      read                    swap only when the drained log
+                                              is empty, and a record granted
+                                              in the swap cycle goes to word 0
+                                              of the log just emptied. Should
+                                              they meet, the write would take
+                                              the port.
+hazard arbiter        records of several      One record a cycle, in            test=log_backpressure,seed=6
+                      tiles                   round-robin order. The others
+                                              wait in their FIFOs and none is
+                                              lost. The order between tiles is
+                                              free, and each tile's order is
+                                              kept.
+tile hazard FIFO      record in, record out   Both are done.                    test=log_backpressure,seed=6
+``host_tx_data``      response, hazard beat   They take turns. Neither is       test=log_backpressure,seed=6
+                                              lost, and the order between them
+                                              is free.
+running cluster       any request while busy  IWRITE, DWRLO, DWRHI, TWRITE, a    test=directed,seed=8
+                                              state TREAD, RWRITE other than
+                                              NBR_CTRL, and START are refused
+                                              (reason 1) and change nothing.
+                                              RREAD, a tile register TREAD,
+                                              STOP and NBR_CTRL are done.
+tile registers        TREAD or TWRITE, a      A read is done and the slot uses  test=directed,seed=8
+                      checked slot at E3      the value as before. A write is
+                                              refused while busy, so the
+                                              registers never change under a
+                                              run.
+run registers         RWRITE or RREAD, issue  A write is refused while busy.    test=directed,seed=8
+                                              In the RTL an issue wins over a
+                                              NEXT_SLOT or PASS_COUNT write. A
+                                              read returns the value of its
+                                              cycle.
+issue                 STOP, neighbour stop    Both stop issue and neither is    test=neighbour,seed=5
+                                              lost, so the order is free. The
+                                              handshake completes, and issue
+                                              does not resume when the
+                                              request falls.
+issue                 START, neighbour stop   START is done and sets the run    test=directed,seed=8
+                                              command. Nothing issues until
+                                              the request falls.
+every SRAM            BIST, functional        BIST takes the ports. BIST_CTRL   test=bist,seed=7
+                      access                  is refused while busy. While the  test=directed,seed=8
+                                              BIST runs, issue pauses and
+                                              program writes are refused. The
+                                              march waits until the hazard
+                                              FIFOs and logs are empty, so
+                                              waiting records are sent intact
+                                              first.
+tile result (xout)    imports by several      Every importing tile takes the    test=random,seed=1
+                      tiles                   result.
+host link             reset, beats in both    A beat that crosses while the     test=resets,seed=4
+                      directions              link blocks is delivered or
+                                              dropped, never twice and never
+                                              after the sequence. A tile
+                                              access under way completes and
+                                              its response is dropped. A host
+                                              reset discards the records in
+                                              the logs, and the tile FIFOs
+                                              keep theirs.
+====================  ======================  ================================  ====================
