@@ -171,8 +171,9 @@ ctl_run              in    1      the top may issue; high in every cycle in
                                   which issue_valid is high
 ctl_busy             out   1      a slot or an access is in progress
 scan_en              in    1      scan shift enable
-scan_in, scan_out    in/out 8     eight scan chains, stitched after global
+scan_in              in    8      eight scan chains, stitched after global
                                   placement
+scan_out             out   8      the chains' ends
 ===================  ====  =====  =========================================
 
 Slot timing at the tile, for a slot fetched at edge 1: issue_valid, issue_slot
@@ -240,8 +241,9 @@ nbr_stop_req_out       out   1      clk       this cluster asks its neighbour
                                               to stop
 nbr_stop_ack_in        in    1      clk       the neighbour has drained
 scan_en                in    1                scan shift enable
-scan_in, scan_out      in/out 10              chains 0 to 7 on clk, 8 and 9 on
+scan_in                in    10               chains 0 to 7 on clk, 8 and 9 on
                                               host_clk
+scan_out               out   10               the chains' ends
 =====================  ====  =====  ========  =================================
 
 Host packets
@@ -373,7 +375,9 @@ Neighbour handshake
 
 Both directions are four-phase. Only NBR_CTRL bit 0 raises nbr_stop_req_out;
 a received request is never passed on. On nbr_stop_req_in high the cluster
-pauses issue and raises nbr_stop_ack_out once no slot is in flight. The
+pauses issue and raises nbr_stop_ack_out once no slot is in flight and no
+tile access is under way (every tile's ctl_busy low), so a register read of
+a tile delays the acknowledge by a few cycles. The
 acknowledge falls after nbr_stop_req_in falls, and issue resumes then if the
 run command is still set. The host reads nbr_stop_ack_in in STATUS bit 7.
 Both outputs are low during core reset. A request held high through a core
@@ -406,8 +410,9 @@ must be held low for at least 8 cycles of its own clock.
 * Host reset alone clears both FIFOs of the host link on both sides, the
   decoder, the packer, the log drain and the logs' fill counts and ownership.
   Records still in the logs are discarded. Run control, the tiles and the
-  registers keep running. A tile access that has started completes before
-  the decoder is reset, and its response is dropped.
+  registers keep running. A tile access that has started completes, since
+  the tile access logic is not reset with the link, and its response is
+  dropped. It may still be running while the decoder is in reset.
 * During either reset, and until both sides of the link are out of reset,
   host_rx_ready and host_tx_valid are low. No stale FIFO entry is executed or
   sent after a reset.
