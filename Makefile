@@ -83,7 +83,7 @@ endef
 $(foreach stage,$(STAGES),$(eval $(call link_stage,$(stage))))
 
 STAGE_SCRIPT = $(firstword $(wildcard flow/$(LEVEL)/$(1).tcl) flow/$(1).tcl)
-STAGE_COMMON = tools/tools.mk flow/stage.tcl flow/lib.tcl flow/$(LEVEL)/setup.tcl $(wildcard flow/$(LEVEL)/lib.tcl) $(wildcard $(SDC_FUNC)) $(wildcard tools/hooks/*.tcl) $(VIEWS_$(LEVEL))
+STAGE_COMMON = tools/tools.mk flow/stage.tcl flow/lib.tcl flow/$(LEVEL)/setup.tcl $(wildcard flow/$(LEVEL)/lib.tcl) $(wildcard $(SDC_FUNC)) $(wildcard tools/hooks/*.tcl) $(wildcard tools/hooks/$(LEVEL)/*.tcl) $(VIEWS_$(LEVEL))
 stage_threads = $(if $(filter $(1),$(CORNER_STAGES)),$(ROUTE_THREADS),$(THREADS))
 stage_corners = $(if $(filter $(1),$(CORNER_STAGES)),ss ff,ss)
 stage_settings = $(LAYOUT_SETTINGS) $(if $(filter $(1),$(CORNER_STAGES)),$(FF_LIBS) $(ROUTE_THREADS))

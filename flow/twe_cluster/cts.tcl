@@ -1,8 +1,10 @@
 source $flow_dir/$level/lib.tcl
 set_routing_layers -signal $block(min_layer)-$block(max_layer) -clock $block(clock_layers)
 
-# Clock wires are estimated as M5, where the trees run.
+# Clock wires are estimated as M5, where the trees run, and signal wires as
+# in placement.
 set_wire_rc -clock -layer $block(clock_wire_layer)
+set_wire_rc -signal -layers $block(signal_wire_layers)
 set db_block [ord::get_db_block]
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
 set clock_net [[$db_block findBTerm clk] getNet]

@@ -49,6 +49,12 @@ set block(bump_strap_step) 2.64    ;# strap centre to centre, six straps within 
 # PLACEMENT
 set block(density) 0.55
 
+# Placement, repair and the tree estimate signal wires on M4 and M5 rather
+# than at the platform's mean of all layers, which is about 1.6 times as
+# resistive. The long nets of the spine, which repair buffers, are routed
+# mostly on M4 to M6 across the SRAMs and channels.
+set block(signal_wire_layers) {M4 M5}
+
 # SCAN
 # Chains 0 to 7 pass the tiles in number order and then the top's clk
 # registers. Chains 8 and 9 hold the host_clk registers alone.
