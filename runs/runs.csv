@@ -15,3 +15,5 @@ signoff-full-1,twe_tile,signoff,41.5,0.0,7.5,0,0,3950.3,make signoff from a clea
 signoff-full-1,twe_cluster,signoff,138.6,0.0,6.5,0,0,5180.4,make signoff from a clean clone at 1345cbd; SIGNOFF PASS; own checks ran for the cluster alone
 signoff-full-2,twe_tile,signoff,41.5,0.0,7.5,0,0,3950.3,make signoff from a clean clone at 08cb2b2; SIGNOFF PASS
 signoff-full-2,twe_cluster,signoff,138.6,0.0,6.5,0,0,5180.4,make signoff from a clean clone at 08cb2b2; SIGNOFF PASS; every own check passes but the top's instance count
+twe_cluster-place-5,twe_cluster,final,139.9,0.0,9.0,0,0,4176.4,extracted; SS setup and FF hold; placement keeps no buffers; signal wires estimated on M4 and M5; noise cures off; 2238 repair buffers against 14984
+twe_cluster-place-5,twe_cluster,signoff,141.7,0.0,8.5,0,0,4176.4,sign-off slack and electrical groups only; both PASS; other groups not run on this layout
