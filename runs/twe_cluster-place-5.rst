@@ -164,6 +164,12 @@ handshake, as a port budget does, and its worst hold at FF reaches a scan
 input. A second run of the stages from global placement to global route
 gave the same ``chains.def`` and ``groute.def``, byte for byte.
 
+The scan shift check passes on the new final netlist (``CHECK
+twe_cluster.scan_shift: PASS 10/10 10``), so the chains still close through
+the new scan output buffers. The floorplan check fails the same two rules
+(``scan.chains`` and ``layers``) on the new placed layout as on the
+signed-off one.
+
 Weak points and what was not checked
 ------------------------------------
 
@@ -185,6 +191,6 @@ Weak points and what was not checked
   Its taps and logic alone place 28,562.
 * Only the slack and electrical groups of sign-off ran on the new layout.
   DRC, LVS, clocks and port skew, IR drop, power, equivalence and the
-  gate-level benches were not run, nor the project's flat timing, skew and
-  power checks. The figures of the README for the cluster (skew, IR drop,
+  gate-level benches were not run, nor the project's flat timing, skew,
+  channel, latency and power checks. The figures of the README for the cluster (skew, IR drop,
   power ratios) are those of the earlier layout.
