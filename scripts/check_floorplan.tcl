@@ -9,8 +9,10 @@ array set target {
     twe_tile,clock_pin     clk
     twe_tile,chains        8
     twe_tile,top_layer     M6
+    twe_tile,supply_layer  M6
     twe_cluster,chains     10
     twe_cluster,top_layer  M7
+    twe_cluster,supply_layer M9
 }
 
 set level $env(CHECK_LEVEL)
@@ -205,14 +207,16 @@ if {$heads == 0} {
 
 # ROUTING LAYERS
 set top [[[ord::get_db_tech] findLayer [target top_layer]] getRoutingLevel]
+set supply_top [[[ord::get_db_tech] findLayer [target supply_layer]] getRoutingLevel]
 judge settings.top_layer [expr {$block(max_layer) eq [target top_layer]}] \
     "the flow routes signals up to $block(max_layer), the limit is [target top_layer]"
 set above {}
 foreach bterm [$db_block getBTerms] {
+    set limit [expr {[$bterm getSigType] in {POWER GROUND} ? $supply_top : $top}]
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
             set layer [$box getTechLayer]
-            if {[$layer getRoutingLevel] > $top} {
+            if {[$layer getRoutingLevel] > $limit} {
                 lappend above "pin [$bterm getName] on [$layer getName]"
             }
         }
@@ -222,7 +226,7 @@ foreach net [$db_block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             set layer [$box getTechLayer]
-            if {$layer ne "NULL" && [$layer getRoutingLevel] > $top} {
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > $supply_top} {
                 lappend above "[$net getName] strap on [$layer getName]"
             }
         }
@@ -238,7 +242,7 @@ foreach net [$db_block getNets] {
     }
 }
 judge layers [expr {[llength $above] == 0}] \
-    "[llength $above] shapes above [target top_layer][expr {[llength $above] ? {: } : {}}][join [lrange [lsort -unique $above] 0 4] {, }]"
+    "[llength $above] shapes above [target top_layer] for signals and [target supply_layer] for supplies[expr {[llength $above] ? {: } : {}}][join [lrange [lsort -unique $above] 0 4] {, }]"
 
 if {$failures > 0} {
     puts "floorplan check: $failures rules failed"
