@@ -182,9 +182,12 @@ EARLY_INPUT = $(if $(filter synth,$(EARLY_$(LEVEL))),$(BUILD)/synth.v,$(BUILD)/$
 early: $(EARLY_$(LEVEL))
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
-# A whole run on the routed level, which takes 15 to 30 minutes.
+# A whole run on the routed level, which takes 15 to 30 minutes. RELEASE=1
+# holds it to the release bars, with nothing open.
+SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release)
+
 signoff_level: $(BUILD)/final.gds
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(LEVEL)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(LEVEL)
 
 quick_signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/$(LEVEL).quick
