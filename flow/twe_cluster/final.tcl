@@ -19,6 +19,7 @@ set results_written 1
 
 # ROUTED TIMING
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 cluster::report_clock_balance [cluster::tile_names] [cluster::sram_clock_pins]
 cluster::report_port_skew
 

@@ -81,9 +81,12 @@ set top_sram_y [expr {[row_y [expr {$block(tile_rows) - 1}]] + $tile_height / 2 
 set log_y [expr {$top_sram_y + $block(band_gap)}]
 set die_height [snap [expr {$log_y + $log_height + $block(north_margin)}] $row_height]
 
+# The core stops one row short of the north and south edges. Rails and cells
+# on a row at the edge reach past the outline (poly by 22 nm), and so would
+# the straps that end on them.
 initialize_floorplan -site [$site getName] \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list 0 0 $die_width $die_height]
+    -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]]
 source $platform/openRoad/make_tracks.tcl
 puts [format "die %.3f x %.3f um, row pitch %.3f um, tile %.3f x %.3f um" \
     $die_width $die_height $row_pitch $tile_width $tile_height]
