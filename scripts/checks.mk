@@ -300,3 +300,66 @@ check_faults_skew:
 	    FLAT_SDC=$(FLAT_OUT)/fault/slow_tile.sdc sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl)
 	@grep '^CHECK twe_cluster.tile_skew_SS: FAIL [0-9]' $(FLAT_OUT)/fault/skew.log \
 	    || { echo "CHECK fault.twe_cluster.tile_skew_SS: FAIL the skew line did not fail, see $(FLAT_OUT)/fault/skew.log"; exit 1; }
+
+# HAND-OFF VIEWS READ BACK
+# A level's hand-off folder is read alone, as chip integration reads it, with
+# the platform's cells and SRAM views and, at the cluster, the tile's own
+# hand-off folder. The timing sessions read the same netlist, parasitics and
+# SDC as sign-off, so their worst slack must agree with sign-off's figure to
+# within HANDOFF_TOLERANCE_PS.
+HANDOFF_IN ?= build/handoff/$(LEVEL)
+HANDOFF_TILE_IN ?= build/handoff/twe_tile
+HANDOFF_OUT = $(CHECKS_OUT)/handoff
+HANDOFF_TOLERANCE_PS := 2
+HANDOFF_SESSIONS := setup_func_SS hold_func_FF setup_shift_SS hold_shift_FF
+HANDOFF_LIBERTY_CORNERS := ss tt ff
+HANDOFF_GATE_LIBS = $(HANDOFF_OUT)/lib
+HANDOFF_SRAM_LEFS := $(foreach macro,$(MACROS_twe_cluster),$(PLATFORM_DIR)/lef/$(macro).lef)
+HANDOFF_SRAM_LIBS := $(foreach macro,$(MACROS_twe_cluster),$(LIB_DIR)/$(macro).lib)
+HANDOFF_BLOCK_twe_cluster := twe_tile
+lower = $(subst S,s,$(subst F,f,$(1)))
+
+# The sequential libraries are read from copies with the clock gates' arcs
+# mended (gate_arcs.py).
+gate_copy = $(if $(findstring _SEQ_,$(1)),$(HANDOFF_GATE_LIBS)/$(notdir $(1)),$(1))
+HANDOFF_GATE_COPIES = $(filter $(HANDOFF_GATE_LIBS)/%,$(foreach library,$(SS_LIBS) $(FF_LIBS),$(call gate_copy,$(library))))
+handoff_libs = $(foreach library,$($(1)_LIBS),$(call gate_copy,$(library))) $(if $(MACROS_$(LEVEL)),$(HANDOFF_SRAM_LIBS)) \
+    $(foreach block,$(HANDOFF_BLOCK_$(LEVEL)),$(HANDOFF_TILE_IN)/$(block)_$(call lower,$(1)).lib)
+handoff_lefs = $(TECH_LEF) $(CELL_LEFS) $(if $(MACROS_$(LEVEL)),$(HANDOFF_SRAM_LEFS)) \
+    $(foreach block,$(HANDOFF_BLOCK_$(LEVEL)),$(HANDOFF_TILE_IN)/$(block).lef)
+
+$(HANDOFF_GATE_LIBS)/%.lib: $(LIB_DIR)/%.lib scripts/checks/gate_arcs.py
+	@mkdir -p $(dir $@)
+	@$(CHECK_PYTHON) scripts/checks/gate_arcs.py $< $@ > $@.log
+
+# Run as $(call handoff_timing,FOLDER,MODE,CORNER).
+handoff_timing = HANDOFF_LEVEL=$(LEVEL) HANDOFF_DIR=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
+    HANDOFF_LEFS='$(handoff_lefs)' HANDOFF_LIBS='$(call handoff_libs,$(3))' \
+    HANDOFF_REPORT=build/signoff/$(LEVEL)/report.json HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+    $(CHECK_OPENROAD) -threads 1 scripts/checks/handoff_timing.tcl
+
+# Run as $(call handoff_liberty,FOLDER,CORNER,PINS).
+handoff_liberty = HANDOFF_LEVEL=$(LEVEL) HANDOFF_CORNER=$(2) HANDOFF_LIBERTY=$(1)/$(LEVEL)_$(2).lib HANDOFF_PINS=$(3) \
+    sta -no_init -no_splash -exit -threads 1 scripts/checks/handoff_liberty.tcl
+
+# Run as $(call handoff_views,FOLDER,PINS FOLDER).
+handoff_views = $(PYTHON_EXE) -B scripts/checks/handoff_views.py --level $(LEVEL) --folder $(1) --ports doc/interface.rst \
+    --layer-map $(LAYER_MAP) --lef $(CELL_LEFS) $(HANDOFF_SRAM_LEFS) --cell-gds $(GDS_CELLS) \
+    --liberty-pins $(foreach corner,$(HANDOFF_LIBERTY_CORNERS),$(2)/$(corner).pins) \
+    $(foreach block,$(HANDOFF_BLOCK_$(LEVEL)),--block $(block) --block-folder $(HANDOFF_TILE_IN))
+
+.PHONY: check_handoff check_handoff_views check_handoff_liberty check_handoff_timing check_faults_handoff \
+    $(addprefix check_handoff_,$(HANDOFF_SESSIONS) $(HANDOFF_LIBERTY_CORNERS))
+check_handoff: check_handoff_views check_handoff_timing
+check_handoff_timing: $(addprefix check_handoff_,$(HANDOFF_SESSIONS))
+check_handoff_liberty: $(addprefix check_handoff_,$(HANDOFF_LIBERTY_CORNERS))
+
+$(addprefix check_handoff_,$(HANDOFF_SESSIONS)): check_handoff_%: $(HANDOFF_GATE_COPIES)
+	$(call run_check,$(LEVEL).handoff_$*,$(HANDOFF_OUT)/$*.log,$(call handoff_timing,$(HANDOFF_IN),$(word 2,$(subst _, ,$*)),$(lastword $(subst _, ,$*))))
+
+$(addprefix check_handoff_,$(HANDOFF_LIBERTY_CORNERS)): check_handoff_%:
+	$(call run_check,$(LEVEL).handoff_liberty_$*,$(HANDOFF_OUT)/liberty_$*.log,$(call handoff_liberty,$(HANDOFF_IN),$*,$(HANDOFF_OUT)/$*.pins))
+
+check_handoff_views: check_handoff_liberty
+	$(call run_check,$(LEVEL).handoff_views,$(HANDOFF_OUT)/views.log,$(call handoff_views,$(HANDOFF_IN),$(HANDOFF_OUT)))
+
