@@ -363,3 +363,28 @@ $(addprefix check_handoff_,$(HANDOFF_LIBERTY_CORNERS)): check_handoff_%:
 check_handoff_views: check_handoff_liberty
 	$(call run_check,$(LEVEL).handoff_views,$(HANDOFF_OUT)/views.log,$(call handoff_views,$(HANDOFF_IN),$(HANDOFF_OUT)))
 
+# The bad inputs are copies of the tile's hand-off folder from
+# tests/cases/handoff_faults.py: one without the LEF pin xin_valid, which the
+# port table, the layout and the Liberty must each miss, and one whose netlist
+# has the E1 stage's clock gate changed to the weakest, which the layout's
+# cell count and the setup slack at SS must each show.
+HANDOFF_FAULTS = $(FAULTS_OUT)/handoff
+handoff_read = $(foreach corner,$(HANDOFF_LIBERTY_CORNERS),$(call handoff_liberty,$(1),$(corner),$(2)/$(corner).pins) &&) \
+    $(call handoff_views,$(1),$(2))
+require_line = grep -q '^CHECK $(LEVEL).handoff_$(1): FAIL [0-9]' $(2) \
+    || { echo "CHECK fault.$(LEVEL).handoff_$(1): FAIL the planted fault was not reported, see $(2)"; exit 1; }
+
+.PHONY: handoff_faults
+check_faults: check_faults_handoff
+check_faults_handoff:
+	$(MAKE) handoff_faults LEVEL=twe_tile
+
+handoff_faults: $(HANDOFF_GATE_COPIES)
+	@mkdir -p $(HANDOFF_FAULTS)/pin.read $(HANDOFF_FAULTS)/cell.read
+	@$(CHECK_PYTHON) tests/cases/handoff_faults.py $(HANDOFF_IN) $(HANDOFF_FAULTS) $(LEVEL) > $(HANDOFF_FAULTS)/plant.log \
+	    || { cat $(HANDOFF_FAULTS)/plant.log; exit 1; }
+	$(call expect_failure,$(LEVEL).handoff_views,$(HANDOFF_FAULTS)/pin.log,$(call handoff_read,$(HANDOFF_FAULTS)/pin,$(HANDOFF_FAULTS)/pin.read))
+	@$(foreach line,ports pins liberty_pins,$(call require_line,$(line),$(HANDOFF_FAULTS)/pin.log);)
+	$(call expect_failure,$(LEVEL).handoff_views,$(HANDOFF_FAULTS)/cell.log,$(call handoff_read,$(HANDOFF_FAULTS)/cell,$(HANDOFF_FAULTS)/cell.read))
+	@$(call require_line,gds,$(HANDOFF_FAULTS)/cell.log)
+	$(call expect_failure,$(LEVEL).handoff_setup_func_SS,$(HANDOFF_FAULTS)/timing.log,$(call handoff_timing,$(HANDOFF_FAULTS)/cell,func,SS))

@@ -1,0 +1,42 @@
+import os
+import re
+import shutil
+import sys
+
+# Two copies of a hand-off folder, each with one fault: "pin" loses the LEF
+# pin xin_valid, and in "cell" the launch clock gate of the tile's E1 stage
+# is the single-drive gate, which delays every E1 register at the head of the
+# tile's slowest paths. Unchanged files are hard links to the original.
+
+source, target, level = sys.argv[1:4]
+PIN = "xin_valid"
+GATE = "u_e1_gate.u_icg"
+WEAK = "ICGx1_ASAP7_75t_R"
+
+
+def copy(name, changed):
+    folder = os.path.join(target, name)
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(folder)
+    for entry in os.listdir(source):
+        if entry != changed:
+            os.link(os.path.join(source, entry), os.path.join(folder, entry))
+    return os.path.join(folder, changed)
+
+
+lef = f"{level}.lef"
+text = open(os.path.join(source, lef)).read()
+text, removed = re.subn(r"^  PIN " + PIN + r"\n.*?^  END " + PIN + r"\n", "", text, flags=re.S | re.M)
+if removed != 1:
+    sys.exit(f"{source}/{lef}: {removed} pins named {PIN}")
+open(copy("pin", lef), "w").write(text)
+print(f"{target}/pin/{lef}: {PIN} removed")
+
+text = open(os.path.join(source, "final.v")).read()
+pattern = re.compile(r"^(\s*)(\w+)(\s+\\" + re.escape(GATE) + r"\s)", re.M)
+found = pattern.findall(text)
+if len(found) != 1 or found[0][1] == WEAK:
+    sys.exit(f"{source}/final.v: {GATE} is {[master for _, master, _ in found]}, so {WEAK} would change nothing")
+text = pattern.sub(lambda match: match.group(1) + WEAK + match.group(3), text)
+open(copy("cell", "final.v"), "w").write(text)
+print(f"{target}/cell/final.v: {GATE} is {WEAK}, was {found[0][1]}")
