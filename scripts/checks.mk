@@ -20,10 +20,21 @@ CLUSTER_MACRO_LEFS = $(foreach macro,$(MACROS_twe_cluster),$(PLATFORM_DIR)/lef/$
 
 SCAN_CHAINS_twe_tile := 8
 SCAN_CHAINS_twe_cluster := 10
-# The cluster's chains run through the tiles' routed netlists, and its SRAMs
-# take the project's simulation models.
-SCAN_BLOCKS_twe_cluster = tb/twe_bench_pkg.sv tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv build/twe_tile/final.v
-SCAN_NETLIST = $(call latest,$(LEVEL),$(SCAN_CHECK_STAGES),v)
+# The scan shift runs on the hand-off netlist and chain definitions, so what
+# is handed off is what was shifted. A level without a hand-off folder yet
+# is shifted on its newest stitched netlist with the flow's definitions, and
+# SCAN_FROM=handoff refuses that.
+SCAN_FROM ?= $(if $(wildcard build/handoff/$(LEVEL)/final.v),handoff,layout)
+scan_netlist_handoff = build/handoff/$(1)/final.v
+scan_netlist_layout = $(call latest,$(1),$(SCAN_CHECK_STAGES),v)
+scandef_handoff = build/handoff/$(1)/$(1).scandef
+scandef_layout = build/$(1)/$(1).scandef
+SCAN_NETLIST = $(call scan_netlist_$(SCAN_FROM),$(LEVEL))
+SCAN_DEF = $(call scandef_$(SCAN_FROM),$(LEVEL))
+# The cluster's chains run through the tiles' netlists, and its SRAMs take
+# the project's simulation models.
+SCAN_BLOCKS_twe_cluster = tb/twe_bench_pkg.sv tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv $(call scan_netlist_$(SCAN_FROM),twe_tile)
+SCAN_BLOCK_DEF_twe_cluster = $(call scandef_$(SCAN_FROM),twe_tile)
 KIT_MODELS = $(filter-out %_SEQ_%,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 
 # Simulations run through the simulator recipe of tools/, which compiles the
@@ -110,7 +121,8 @@ SCAN_OUT = $(CHECKS_OUT)/scan
 CELL_MODELS_RUN = $(CHECK_PYTHON) scripts/checks/cell_models.py --kit-models $(KIT_MODELS) \
     --sequential scripts/checks/sequential_cells.sv --lef $(CELL_LEFS)
 scan_setup = $(CHECK_PYTHON) scripts/checks/scan_setup.py --level $(1) --count $(SCAN_CHAINS_$(1)) \
-    --clocks $(CLOCKS_$(1)) --chains build/$(1)/$(1).chains --output $(2)
+    --clocks $(CLOCKS_$(1)) --scandef $(3) $(if $(SCAN_BLOCK_DEF_$(1)),--block-scandef $(SCAN_BLOCK_DEF_$(1))) \
+    --source $(4) --output $(2)
 
 check_scan: SIM_TOP = scan_shift_check
 check_scan: SIM_FILES = $(SCAN_OUT)/files.f
@@ -118,18 +130,22 @@ check_scan: SIM_LOG = $(SCAN_OUT)/simulation.log
 check_scan:
 	@$(call require_simulator,$(LEVEL).scan_shift)
 	@test -n "$(SCAN_NETLIST)" || { echo "CHECK $(LEVEL).scan_shift: FAIL not measured: no stitched netlist in $(BUILD)"; exit 1; }
+	@for input in $(SCAN_NETLIST) $(SCAN_DEF) $(filter build/%,$(SCAN_BLOCKS_$(LEVEL))) $(SCAN_BLOCK_DEF_$(LEVEL)); do \
+	    test -f $$input || { echo "CHECK $(LEVEL).scan_shift: FAIL not measured: no $$input"; exit 1; }; \
+	done
 	@mkdir -p $(SCAN_OUT)
 	@$(CELL_MODELS_RUN) --output $(SCAN_OUT)/cells.v > $(SCAN_OUT)/cells.log
-	@$(call scan_setup,$(LEVEL),$(SCAN_OUT)/setup.svh) > $(SCAN_OUT)/setup.log || { cat $(SCAN_OUT)/setup.log; exit 1; }
+	@$(call scan_setup,$(LEVEL),$(SCAN_OUT)/setup.svh,$(SCAN_DEF),$(SCAN_NETLIST)) > $(SCAN_OUT)/setup.log || { cat $(SCAN_OUT)/setup.log; exit 1; }
 	@printf '%s\n' $(SCAN_OUT)/setup.svh scripts/checks/scan_shift_tb.sv $(SCAN_BLOCKS_$(LEVEL)) $(SCAN_NETLIST) $(SCAN_OUT)/cells.v > $(SIM_FILES)
 	$(call run_check,$(LEVEL).scan_shift,$(SCAN_OUT)/check.log,$(SIMULATE_AND_SHOW))
 
 # BAD INPUTS
 # Each check meets a copy of a real input with one fault planted by a
-# generator in tests/checks/.
+# generator in tests/checks/ or tests/cases/.
 FAULT_TILE_DEF = $(or $(TILE_DEF),build/twe_tile/placed.def)
 FAULT_CLUSTER_DEF = $(or $(CLUSTER_DEF),build/twe_cluster/placed.def)
-FAULT_SCAN_NETLIST = $(call latest,twe_tile,$(SCAN_CHECK_STAGES),v)
+FAULT_SCAN_NETLIST = $(call scan_netlist_$(SCAN_FROM),twe_tile)
+FAULT_SCAN_DEF = $(call scandef_$(SCAN_FROM),twe_tile)
 plant = $(CHECK_PYTHON) tests/checks/layout_faults.py $(1) $(2) $(FAULTS_OUT)/$(1).def &&
 
 check_faults: check_faults_layout check_faults_latency check_faults_scan check_faults_power check_faults_flat check_faults_skew
@@ -158,10 +174,12 @@ check_faults_scan: SIM_LOG = $(FAULTS_OUT)/scan/simulation.log
 check_faults_scan:
 	@$(call require_simulator,twe_tile.scan_shift)
 	@test -n "$(FAULT_SCAN_NETLIST)" || { echo "CHECK fault.twe_tile.scan_shift: FAIL no stitched tile netlist"; exit 1; }
+	@test -f $(FAULT_SCAN_DEF) || { echo "CHECK fault.twe_tile.scan_shift: FAIL no $(FAULT_SCAN_DEF)"; exit 1; }
 	@mkdir -p $(FAULTS_OUT)/scan
 	@$(CELL_MODELS_RUN) --output $(FAULTS_OUT)/scan/cells.v > $(FAULTS_OUT)/scan/cells.log
-	@$(call scan_setup,twe_tile,$(FAULTS_OUT)/scan/setup.svh) > $(FAULTS_OUT)/scan/setup.log || { cat $(FAULTS_OUT)/scan/setup.log; exit 1; }
-	@$(CHECK_PYTHON) tests/checks/short_chain.py $(FAULT_SCAN_NETLIST) build/twe_tile/twe_tile.chains \
+	@$(call scan_setup,twe_tile,$(FAULTS_OUT)/scan/setup.svh,$(FAULT_SCAN_DEF),$(FAULTS_OUT)/scan/short.v) > $(FAULTS_OUT)/scan/setup.log \
+	    || { cat $(FAULTS_OUT)/scan/setup.log; exit 1; }
+	@$(CHECK_PYTHON) tests/cases/short_chain.py $(FAULT_SCAN_NETLIST) $(FAULT_SCAN_DEF) \
 	    $(FAULTS_OUT)/scan/short.v > $(FAULTS_OUT)/scan/plant.log
 	@printf '%s\n' $(FAULTS_OUT)/scan/setup.svh scripts/checks/scan_shift_tb.sv $(FAULTS_OUT)/scan/short.v \
 	    $(FAULTS_OUT)/scan/cells.v > $(SIM_FILES)

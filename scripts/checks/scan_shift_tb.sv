@@ -72,7 +72,8 @@ module scan_shift_check;
             if (mismatches[chain] == 0 && compared[chain] == cycles + 1 - LENGTHS[chain])
                 passed++;
         end
-        $display("CHECK %s: %s %0d/%0d %0d", `SCAN_NAME, passed == CHAINS ? "PASS" : "FAIL", passed, CHAINS, CHAINS);
+        $display("CHECK %s: %s %0d/%0d %0d (%s)", `SCAN_NAME, passed == CHAINS ? "PASS" : "FAIL", passed, CHAINS, CHAINS,
+                 `SCAN_SOURCE);
         if (passed != CHAINS)
             $error("%0d chains fail the shift", CHAINS - passed);
         $finish;

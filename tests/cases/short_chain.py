@@ -3,17 +3,19 @@ import sys
 
 # Chain 2 loses the flop at position 100: the next flop's SI takes the net
 # that fed it, so the chain is one flop short and its output flips polarity.
+# Positions are taken from the chain definitions, whose names escape the
+# brackets that the netlist's escaped names keep.
 
-netlist, chains, target = sys.argv[1:4]
+netlist, scandef, target = sys.argv[1:4]
 CHAIN, POSITION = 2, 100
 
-names = {}
-for line in open(chains):
-    words = line.split()
-    if words and not line.startswith("#") and int(words[0]) == CHAIN:
-        names[int(words[1])] = words[2]
-if POSITION + 1 not in names:
-    sys.exit(f"{chains}: chain {CHAIN} has no position {POSITION + 1}")
+text = open(scandef).read()
+chain = re.search(r"^\s*\+ START PIN scan_in\[" + str(CHAIN) + r"\]\s*\n(.*?);", text, re.S | re.M)
+if not chain:
+    sys.exit(f"{scandef}: no chain starts at scan_in[{CHAIN}]")
+names = [name.replace("\\", "") for name in re.findall(r"^\s*(\S+) \( IN SI \)", chain.group(1), re.M)]
+if POSITION + 1 >= len(names):
+    sys.exit(f"{scandef}: chain {CHAIN} has no position {POSITION + 1}")
 
 text = open(netlist).read()
 
