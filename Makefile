@@ -240,13 +240,17 @@ signoff:
 	$(MAKE) -k own_checks
 
 # A level is a make variable, so each level's checks run in a make of their
-# own.
-OWN_CHECKS := checks_twe_tile checks_twe_cluster check_flat xcheck
-.PHONY: own_checks xcheck $(filter checks_%,$(OWN_CHECKS))
+# own. They follow the hand-off, so the scan shift and the views read back
+# are those of the hand-off folders.
+OWN_CHECKS := checks_twe_tile checks_twe_cluster handoff_checks_twe_tile handoff_checks_twe_cluster check_flat xcheck
+.PHONY: own_checks xcheck $(filter checks_% handoff_checks_%,$(OWN_CHECKS))
 own_checks: $(OWN_CHECKS)
 
 checks_twe_tile checks_twe_cluster: checks_%:
-	$(MAKE) checks LEVEL=$*
+	$(MAKE) checks LEVEL=$* SCAN_FROM=handoff
+
+handoff_checks_twe_tile handoff_checks_twe_cluster: handoff_checks_%:
+	$(MAKE) check_handoff LEVEL=$*
 
 xcheck:
 	tests/xcheck
