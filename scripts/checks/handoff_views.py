@@ -289,7 +289,10 @@ if top is not None:
 
 # Placed cells against the netlist, taps and fill aside, which the netlist
 # leaves out.
-netlist = open(f"{folder}/final.v").read()
+try:
+    netlist = open(f"{folder}/final.v").read()
+except OSError as error:
+    give_up("handoff_gds", error)
 instances = collections.Counter(re.findall(r"^\s*([A-Za-z_][\w$]*)\s+(?:\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(", netlist, re.M))
 for name in sorted(set(instances) | set(placed)):
     if name.startswith("VIA_") or name == "module" or (name in masters and is_physical(masters[name])):
@@ -304,7 +307,10 @@ if arguments.block:
         differences.append(f"{arguments.block} is not placed in the layout")
     else:
         own = db.Layout()
-        own.read(f"{arguments.block_folder}/final.gds")
+        try:
+            own.read(f"{arguments.block_folder}/final.gds")
+        except RuntimeError as error:
+            give_up("handoff_gds", error)
         own_top = own.top_cell()
         if own_top.name != arguments.block:
             differences.append(f"{arguments.block_folder}/final.gds has top cell {own_top.name}")
