@@ -20,10 +20,21 @@ CLUSTER_MACRO_LEFS = $(foreach macro,$(MACROS_twe_cluster),$(PLATFORM_DIR)/lef/$
 
 SCAN_CHAINS_twe_tile := 8
 SCAN_CHAINS_twe_cluster := 10
-# The cluster's chains run through the tiles' routed netlists, and its SRAMs
-# take the project's simulation models.
-SCAN_BLOCKS_twe_cluster = tb/twe_bench_pkg.sv tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv build/twe_tile/final.v
-SCAN_NETLIST = $(call latest,$(LEVEL),$(SCAN_CHECK_STAGES),v)
+# The scan shift runs on the hand-off netlist and chain definitions, so what
+# is handed off is what was shifted. A level without a hand-off folder yet
+# is shifted on its newest stitched netlist with the flow's definitions, and
+# SCAN_FROM=handoff refuses that.
+SCAN_FROM ?= $(if $(wildcard build/handoff/$(LEVEL)/final.v),handoff,layout)
+scan_netlist_handoff = build/handoff/$(1)/final.v
+scan_netlist_layout = $(call latest,$(1),$(SCAN_CHECK_STAGES),v)
+scandef_handoff = build/handoff/$(1)/$(1).scandef
+scandef_layout = build/$(1)/$(1).scandef
+SCAN_NETLIST = $(call scan_netlist_$(SCAN_FROM),$(LEVEL))
+SCAN_DEF = $(call scandef_$(SCAN_FROM),$(LEVEL))
+# The cluster's chains run through the tiles' netlists, and its SRAMs take
+# the project's simulation models.
+SCAN_BLOCKS_twe_cluster = tb/twe_bench_pkg.sv tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv $(call scan_netlist_$(SCAN_FROM),twe_tile)
+SCAN_BLOCK_DEF_twe_cluster = $(call scandef_$(SCAN_FROM),twe_tile)
 KIT_MODELS = $(filter-out %_SEQ_%,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 
 # Simulations run through the simulator recipe of tools/, which compiles the
@@ -110,7 +121,8 @@ SCAN_OUT = $(CHECKS_OUT)/scan
 CELL_MODELS_RUN = $(CHECK_PYTHON) scripts/checks/cell_models.py --kit-models $(KIT_MODELS) \
     --sequential scripts/checks/sequential_cells.sv --lef $(CELL_LEFS)
 scan_setup = $(CHECK_PYTHON) scripts/checks/scan_setup.py --level $(1) --count $(SCAN_CHAINS_$(1)) \
-    --clocks $(CLOCKS_$(1)) --chains build/$(1)/$(1).chains --output $(2)
+    --clocks $(CLOCKS_$(1)) --scandef $(3) $(if $(SCAN_BLOCK_DEF_$(1)),--block-scandef $(SCAN_BLOCK_DEF_$(1))) \
+    --source $(4) --output $(2)
 
 check_scan: SIM_TOP = scan_shift_check
 check_scan: SIM_FILES = $(SCAN_OUT)/files.f
@@ -118,9 +130,12 @@ check_scan: SIM_LOG = $(SCAN_OUT)/simulation.log
 check_scan:
 	@$(call require_simulator,$(LEVEL).scan_shift)
 	@test -n "$(SCAN_NETLIST)" || { echo "CHECK $(LEVEL).scan_shift: FAIL not measured: no stitched netlist in $(BUILD)"; exit 1; }
+	@for input in $(SCAN_NETLIST) $(SCAN_DEF) $(filter build/%,$(SCAN_BLOCKS_$(LEVEL))) $(SCAN_BLOCK_DEF_$(LEVEL)); do \
+	    test -f $$input || { echo "CHECK $(LEVEL).scan_shift: FAIL not measured: no $$input"; exit 1; }; \
+	done
 	@mkdir -p $(SCAN_OUT)
 	@$(CELL_MODELS_RUN) --output $(SCAN_OUT)/cells.v > $(SCAN_OUT)/cells.log
-	@$(call scan_setup,$(LEVEL),$(SCAN_OUT)/setup.svh) > $(SCAN_OUT)/setup.log || { cat $(SCAN_OUT)/setup.log; exit 1; }
+	@$(call scan_setup,$(LEVEL),$(SCAN_OUT)/setup.svh,$(SCAN_DEF),$(SCAN_NETLIST)) > $(SCAN_OUT)/setup.log || { cat $(SCAN_OUT)/setup.log; exit 1; }
 	@printf '%s\n' $(SCAN_OUT)/setup.svh scripts/checks/scan_shift_tb.sv $(SCAN_BLOCKS_$(LEVEL)) $(SCAN_NETLIST) $(SCAN_OUT)/cells.v > $(SIM_FILES)
 	$(call run_check,$(LEVEL).scan_shift,$(SCAN_OUT)/check.log,$(SIMULATE_AND_SHOW))
 
@@ -129,7 +144,8 @@ check_scan:
 # generator in tests/cases/.
 FAULT_TILE_DEF = $(or $(TILE_DEF),build/twe_tile/placed.def)
 FAULT_CLUSTER_DEF = $(or $(CLUSTER_DEF),build/twe_cluster/placed.def)
-FAULT_SCAN_NETLIST = $(call latest,twe_tile,$(SCAN_CHECK_STAGES),v)
+FAULT_SCAN_NETLIST = $(call scan_netlist_$(SCAN_FROM),twe_tile)
+FAULT_SCAN_DEF = $(call scandef_$(SCAN_FROM),twe_tile)
 plant = $(CHECK_PYTHON) tests/cases/layout_faults.py $(1) $(2) $(FAULTS_OUT)/$(1).def &&
 
 check_faults: check_faults_layout check_faults_latency check_faults_scan check_faults_power check_faults_flat check_faults_skew
@@ -159,10 +175,12 @@ check_faults_scan: SIM_LOG = $(FAULTS_OUT)/scan/simulation.log
 check_faults_scan:
 	@$(call require_simulator,twe_tile.scan_shift)
 	@test -n "$(FAULT_SCAN_NETLIST)" || { echo "CHECK fault.twe_tile.scan_shift: FAIL no stitched tile netlist"; exit 1; }
+	@test -f $(FAULT_SCAN_DEF) || { echo "CHECK fault.twe_tile.scan_shift: FAIL no $(FAULT_SCAN_DEF)"; exit 1; }
 	@mkdir -p $(FAULTS_OUT)/scan
 	@$(CELL_MODELS_RUN) --output $(FAULTS_OUT)/scan/cells.v > $(FAULTS_OUT)/scan/cells.log
-	@$(call scan_setup,twe_tile,$(FAULTS_OUT)/scan/setup.svh) > $(FAULTS_OUT)/scan/setup.log || { cat $(FAULTS_OUT)/scan/setup.log; exit 1; }
-	@$(CHECK_PYTHON) tests/cases/short_chain.py $(FAULT_SCAN_NETLIST) build/twe_tile/twe_tile.chains \
+	@$(call scan_setup,twe_tile,$(FAULTS_OUT)/scan/setup.svh,$(FAULT_SCAN_DEF),$(FAULTS_OUT)/scan/short.v) > $(FAULTS_OUT)/scan/setup.log \
+	    || { cat $(FAULTS_OUT)/scan/setup.log; exit 1; }
+	@$(CHECK_PYTHON) tests/cases/short_chain.py $(FAULT_SCAN_NETLIST) $(FAULT_SCAN_DEF) \
 	    $(FAULTS_OUT)/scan/short.v > $(FAULTS_OUT)/scan/plant.log
 	@printf '%s\n' $(FAULTS_OUT)/scan/setup.svh scripts/checks/scan_shift_tb.sv $(FAULTS_OUT)/scan/short.v \
 	    $(FAULTS_OUT)/scan/cells.v > $(SIM_FILES)
@@ -301,3 +319,91 @@ check_faults_skew:
 	    FLAT_SDC=$(FLAT_OUT)/fault/slow_tile.sdc sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl)
 	@grep '^CHECK twe_cluster.tile_skew_SS: FAIL [0-9]' $(FLAT_OUT)/fault/skew.log \
 	    || { echo "CHECK fault.twe_cluster.tile_skew_SS: FAIL the skew line did not fail, see $(FLAT_OUT)/fault/skew.log"; exit 1; }
+
+# HAND-OFF VIEWS READ BACK
+# A level's hand-off folder is read alone, as chip integration reads it, with
+# the platform's cells and SRAM views and, at the cluster, the tile's own
+# hand-off folder. The timing sessions read the same netlist, parasitics and
+# SDC as sign-off, so their worst slack must agree with sign-off's figure to
+# within HANDOFF_TOLERANCE_PS.
+HANDOFF_IN ?= build/handoff/$(LEVEL)
+HANDOFF_TILE_IN ?= build/handoff/twe_tile
+HANDOFF_OUT = $(CHECKS_OUT)/handoff
+HANDOFF_TOLERANCE_PS := 2
+HANDOFF_SESSIONS := setup_func_SS hold_func_FF setup_shift_SS hold_shift_FF
+HANDOFF_LIBERTY_CORNERS := ss tt ff
+HANDOFF_GATE_LIBS = $(HANDOFF_OUT)/lib
+HANDOFF_SRAM_LEFS := $(foreach macro,$(MACROS_twe_cluster),$(PLATFORM_DIR)/lef/$(macro).lef)
+HANDOFF_SRAM_LIBS := $(foreach macro,$(MACROS_twe_cluster),$(LIB_DIR)/$(macro).lib)
+HANDOFF_BLOCK_twe_cluster := twe_tile
+lower = $(subst S,s,$(subst F,f,$(1)))
+
+# The sequential libraries are read from copies with the clock gates' arcs
+# mended (gate_arcs.py).
+gate_copy = $(if $(findstring _SEQ_,$(1)),$(HANDOFF_GATE_LIBS)/$(notdir $(1)),$(1))
+HANDOFF_GATE_COPIES = $(filter $(HANDOFF_GATE_LIBS)/%,$(foreach library,$(SS_LIBS) $(FF_LIBS),$(call gate_copy,$(library))))
+handoff_libs = $(foreach library,$($(1)_LIBS),$(call gate_copy,$(library))) $(if $(MACROS_$(LEVEL)),$(HANDOFF_SRAM_LIBS)) \
+    $(foreach block,$(HANDOFF_BLOCK_$(LEVEL)),$(HANDOFF_TILE_IN)/$(block)_$(call lower,$(1)).lib)
+handoff_lefs = $(TECH_LEF) $(CELL_LEFS) $(if $(MACROS_$(LEVEL)),$(HANDOFF_SRAM_LEFS)) \
+    $(foreach block,$(HANDOFF_BLOCK_$(LEVEL)),$(HANDOFF_TILE_IN)/$(block).lef)
+
+$(HANDOFF_GATE_LIBS)/%.lib: $(LIB_DIR)/%.lib scripts/checks/gate_arcs.py
+	@mkdir -p $(dir $@)
+	@$(CHECK_PYTHON) scripts/checks/gate_arcs.py $< $@ > $@.log
+
+# Run as $(call handoff_timing,FOLDER,MODE,CORNER).
+handoff_timing = HANDOFF_LEVEL=$(LEVEL) HANDOFF_DIR=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
+    HANDOFF_LEFS='$(handoff_lefs)' HANDOFF_LIBS='$(call handoff_libs,$(3))' \
+    HANDOFF_REPORT=build/signoff/$(LEVEL)/report.json HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+    $(CHECK_OPENROAD) -threads 1 scripts/checks/handoff_timing.tcl
+
+# Run as $(call handoff_liberty,FOLDER,CORNER,PINS).
+handoff_liberty = HANDOFF_LEVEL=$(LEVEL) HANDOFF_CORNER=$(2) HANDOFF_LIBERTY=$(1)/$(LEVEL)_$(2).lib HANDOFF_PINS=$(3) \
+    sta -no_init -no_splash -exit -threads 1 scripts/checks/handoff_liberty.tcl
+
+# Run as $(call handoff_views,FOLDER,PINS FOLDER).
+handoff_views = $(PYTHON_EXE) -B scripts/checks/handoff_views.py --level $(LEVEL) --folder $(1) --ports doc/interface.rst \
+    --layer-map $(LAYER_MAP) --lef $(CELL_LEFS) $(HANDOFF_SRAM_LEFS) --cell-gds $(GDS_CELLS) \
+    --liberty-pins $(foreach corner,$(HANDOFF_LIBERTY_CORNERS),$(2)/$(corner).pins) \
+    $(foreach block,$(HANDOFF_BLOCK_$(LEVEL)),--block $(block) --block-folder $(HANDOFF_TILE_IN))
+
+.PHONY: check_handoff check_handoff_views check_handoff_liberty check_handoff_timing check_faults_handoff \
+    $(addprefix check_handoff_,$(HANDOFF_SESSIONS) $(HANDOFF_LIBERTY_CORNERS))
+check_handoff: check_handoff_views check_handoff_timing
+check_handoff_timing: $(addprefix check_handoff_,$(HANDOFF_SESSIONS))
+check_handoff_liberty: $(addprefix check_handoff_,$(HANDOFF_LIBERTY_CORNERS))
+
+$(addprefix check_handoff_,$(HANDOFF_SESSIONS)): check_handoff_%: $(HANDOFF_GATE_COPIES)
+	$(call run_check,$(LEVEL).handoff_$*,$(HANDOFF_OUT)/$*.log,$(call handoff_timing,$(HANDOFF_IN),$(word 2,$(subst _, ,$*)),$(lastword $(subst _, ,$*))))
+
+$(addprefix check_handoff_,$(HANDOFF_LIBERTY_CORNERS)): check_handoff_%:
+	$(call run_check,$(LEVEL).handoff_liberty_$*,$(HANDOFF_OUT)/liberty_$*.log,$(call handoff_liberty,$(HANDOFF_IN),$*,$(HANDOFF_OUT)/$*.pins))
+
+check_handoff_views: check_handoff_liberty
+	$(call run_check,$(LEVEL).handoff_views,$(HANDOFF_OUT)/views.log,$(call handoff_views,$(HANDOFF_IN),$(HANDOFF_OUT)))
+
+# The bad inputs are copies of the tile's hand-off folder from
+# tests/cases/handoff_faults.py: one without the LEF pin xin_valid, which the
+# port table, the layout and the Liberty must each miss, and one whose netlist
+# has the E1 stage's clock gate changed to the weakest, which the layout's
+# cell count and the setup slack at SS must each show.
+HANDOFF_FAULTS = $(FAULTS_OUT)/handoff
+handoff_read = $(foreach corner,$(HANDOFF_LIBERTY_CORNERS),$(call handoff_liberty,$(1),$(corner),$(2)/$(corner).pins) &&) \
+    $(call handoff_views,$(1),$(2))
+require_line = grep -q '^CHECK $(LEVEL).handoff_$(1): FAIL [0-9]' $(2) \
+    || { echo "CHECK fault.$(LEVEL).handoff_$(1): FAIL the planted fault was not reported, see $(2)"; exit 1; }
+
+.PHONY: handoff_faults
+check_faults: check_faults_handoff
+check_faults_handoff:
+	$(MAKE) handoff_faults LEVEL=twe_tile
+
+handoff_faults: $(HANDOFF_GATE_COPIES)
+	@mkdir -p $(HANDOFF_FAULTS)/pin.read $(HANDOFF_FAULTS)/cell.read
+	@$(CHECK_PYTHON) tests/cases/handoff_faults.py $(HANDOFF_IN) $(HANDOFF_FAULTS) $(LEVEL) > $(HANDOFF_FAULTS)/plant.log \
+	    || { cat $(HANDOFF_FAULTS)/plant.log; exit 1; }
+	$(call expect_failure,$(LEVEL).handoff_views,$(HANDOFF_FAULTS)/pin.log,$(call handoff_read,$(HANDOFF_FAULTS)/pin,$(HANDOFF_FAULTS)/pin.read))
+	@$(foreach line,ports pins liberty_pins,$(call require_line,$(line),$(HANDOFF_FAULTS)/pin.log);)
+	$(call expect_failure,$(LEVEL).handoff_views,$(HANDOFF_FAULTS)/cell.log,$(call handoff_read,$(HANDOFF_FAULTS)/cell,$(HANDOFF_FAULTS)/cell.read))
+	@$(call require_line,gds,$(HANDOFF_FAULTS)/cell.log)
+	$(call expect_failure,$(LEVEL).handoff_setup_func_SS,$(HANDOFF_FAULTS)/timing.log,$(call handoff_timing,$(HANDOFF_FAULTS)/cell,func,SS))
