@@ -62,6 +62,11 @@ instances = re.findall(rf"^\s*{arguments.block}\s+(\w+)\s*\(", netlists[top_netl
 if not instances:
     give_up(f"{top_netlist} holds no instance of {arguments.block}")
 scopes = [f"power_bench.bench.dut.{instance}" for instance in instances]
+block_netlist = next(name for name, modules in modules_of.items() if arguments.block in modules)
+header = re.search(rf"^\s*module\s+{arguments.block}\s*\((.*?)\)\s*;", netlists[block_netlist], re.M | re.S)
+ports = re.findall(r"\\?([\w$\[\].]+)", header.group(1)) if header else []
+if not ports:
+    give_up(f"no port list of {arguments.block} in {block_netlist}")
 
 # RUNS
 # Each run takes its plusargs from the testbench's list, found by its name.
@@ -82,7 +87,9 @@ include = [f"+incdir+{folder}" for folder in bench.get("inc", [])]
     include + [str(output / "setup.svh"), "scripts/checks/power_dump.sv"] + files + arguments.netlists + [arguments.cells]
     + bench_files) + "\n")
 (output / "block.scopes").write_text(" ".join(scopes) + "\n")
-(output / "top.scopes").write_text(" ".join(f"--prune {scope}" for scope in scopes) + " power_bench.bench.dut\n")
+(output / "block.ports").write_text("\n".join(ports) + "\n")
+(output / "top.scopes").write_text(f"--ports {output / 'block.ports'} "
+                                   + " ".join(f"--prune {scope}" for scope in scopes) + " power_bench.bench.dut\n")
 for run, entry in plusargs.items():
     (output / f"{run}.plusargs").write_text(entry + "\n")
 print(f"{' '.join(arguments.netlists)} replace {' '.join(replaced)}; {arguments.block} instances: {' '.join(instances)}")

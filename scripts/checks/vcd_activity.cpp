@@ -9,7 +9,9 @@
 #include <sys/mman.h>
 #include <sys/stat.h>
 #include <unistd.h>
+#include <fstream>
 #include <unordered_map>
+#include <unordered_set>
 #include <vector>
 
 namespace {
@@ -96,14 +98,31 @@ int main(int argc, char **argv)
 
     // A pruned scope keeps its own variables, the pins of a hardened block,
     // and loses everything in the scopes below it.
+    // A block's netlist is flat, so its scope also holds every net inside
+    // it. With --ports, a pruned scope keeps only the block's ports, since
+    // its inner nets share names with the top's and would be read as the
+    // top's own.
     std::vector<std::vector<std::string>> scopes;
     std::vector<std::vector<std::string>> pruned;
+    std::unordered_set<std::string> ports;
+    bool ports_given = false;
     for (int index = 3; index < argc; index++) {
         std::string word = argv[index];
         if (word == "--prune") {
             if (++index == argc)
                 fail("--prune needs a scope");
             pruned.push_back(split_scope(argv[index]));
+        } else if (word == "--ports") {
+            if (++index == argc)
+                fail("--ports needs a file");
+            std::ifstream list(argv[index]);
+            if (!list)
+                fail(std::string("cannot read ") + argv[index]);
+            for (std::string port; list >> port;)
+                ports.insert(port);
+            if (ports.empty())
+                fail(std::string("no port in ") + argv[index]);
+            ports_given = true;
         } else {
             scopes.push_back(split_scope(word));
         }
@@ -148,9 +167,15 @@ int main(int argc, char **argv)
             stack.pop_back();
         } else if (words[0] == "$var" && words.size() >= 5) {
             bool below_pruned = false;
-            for (const std::vector<std::string> &scope : pruned)
-                below_pruned |= stack.size() > scope.size() && std::equal(scope.begin(), scope.end(), stack.begin());
+            bool at_pruned = false;
+            for (const std::vector<std::string> &scope : pruned) {
+                bool inside = stack.size() >= scope.size() && std::equal(scope.begin(), scope.end(), stack.begin());
+                below_pruned |= inside && stack.size() > scope.size();
+                at_pruned |= inside && stack.size() == scope.size();
+            }
             if (below_pruned)
+                continue;
+            if (at_pruned && ports_given && !ports.count(std::string(words[4])))
                 continue;
             int owner = -1;
             std::string below;
