@@ -193,7 +193,8 @@ power_plusargs = $$(cat $(POWER_OUT)/$(1).plusargs)
 power_figure = $$(awk '$$1 == "FIGURE" && $$2 == "$(1)_$(2)_ns" {print $$3}' $(3))
 power_files = $(foreach part,$(POWER_PARTS),$(POWER_OUT)/$(1).$(part).power)
 
-.PRECIOUS: $(POWER_OUT)/%.window $(foreach part,$(POWER_PARTS),$(POWER_OUT)/%.$(part).saif $(POWER_OUT)/%.$(part).power)
+.PRECIOUS: $(POWER_OUT)/%.window $(foreach part,$(POWER_PARTS),$(POWER_OUT)/%.$(part).saif $(POWER_OUT)/%.$(part).power) \
+    $(POWER_OUT)/%.unknown.log
 .PHONY: check_power check_faults_power
 
 $(POWER_OUT)/setup.done: FORCE
@@ -237,6 +238,22 @@ $(POWER_OUT)/%.top.saif: $(POWER_OUT)/%.window
 $(POWER_OUT)/%.tile.saif: $(POWER_OUT)/%.top.saif
 	@test -f $@
 
+# UNKNOWN SIGNALS
+# Every signal at x for part of a run's window is listed with its time at x,
+# its kind and its scope, in RUN.PART.unknown, and summed up in
+# RUN.unknown.log.
+power_unknown = $(CHECK_PYTHON) scripts/checks/power_unknown.py --saif $(POWER_OUT)/$(1).$(2).saif \
+    --netlist $(POWER_NETLIST_$(2)) --cells $(POWER_OUT)/cells.v --list $(POWER_OUT)/$(1).$(2).unknown
+POWER_NETLIST_top = build/twe_cluster/final.v
+POWER_NETLIST_tile = build/twe_tile/final.v
+
+$(POWER_OUT)/%.unknown.log: $(POWER_OUT)/%.top.saif $(POWER_OUT)/%.tile.saif
+	@{ $(call power_unknown,$*,top) --title "$* top" --macros $$(cat $(POWER_OUT)/macro.models) $(POWER_NETLIST_tile) \
+	      --blocks $$(cat $(POWER_OUT)/block.instances) \
+	  && $(call power_unknown,$*,tile) --title "$* tile, all instances"; } > $@.part \
+	    || { cat $@.part; exit 1; }
+	@mv $@.part $@
+
 power_count_top = 1
 power_count_tile = $$(wc -w < $(POWER_OUT)/block.scopes)
 
@@ -254,7 +271,8 @@ POWER_SCOPE = "the final netlists at TT: the top's standard cells and the eight 
 POWER_RATIO_RUN = $(CHECK_PYTHON) scripts/checks/power_ratio.py --name twe_cluster --scope $(POWER_SCOPE) \
     --full $(call power_files,workload)
 
-check_power: $(foreach run,$(POWER_RUNS),$(call power_files,$(run)))
+check_power: $(foreach run,$(POWER_RUNS),$(call power_files,$(run)) $(POWER_OUT)/$(run).unknown.log)
+	@head -qn1 $(foreach run,$(POWER_RUNS),$(POWER_OUT)/$(run).unknown.log)
 	$(call run_check,twe_cluster.power,$(POWER_OUT)/check.log,$(POWER_RATIO_RUN) --idle $(call power_files,idle) \
 	    --two-tiles $(call power_files,two_tiles))
 

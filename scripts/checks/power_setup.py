@@ -82,6 +82,8 @@ include = [f"+incdir+{folder}" for folder in bench.get("inc", [])]
     include + [str(output / "setup.svh"), "scripts/checks/power_dump.sv"] + files + arguments.netlists + [arguments.cells]
     + bench_files) + "\n")
 (output / "block.scopes").write_text(" ".join(scopes) + "\n")
+(output / "block.instances").write_text(" ".join(instances) + "\n")
+(output / "macro.models").write_text(" ".join(models) + "\n")
 (output / "top.scopes").write_text(" ".join(f"--prune {scope}" for scope in scopes) + " power_bench.bench.dut\n")
 for run, entry in plusargs.items():
     (output / f"{run}.plusargs").write_text(entry + "\n")
