@@ -194,7 +194,7 @@ power_figure = $$(awk '$$1 == "FIGURE" && $$2 == "$(1)_$(2)_ns" {print $$3}' $(3
 power_files = $(foreach part,$(POWER_PARTS),$(POWER_OUT)/$(1).$(part).power)
 
 .PRECIOUS: $(POWER_OUT)/%.window $(foreach part,$(POWER_PARTS),$(POWER_OUT)/%.$(part).saif $(POWER_OUT)/%.$(part).power) \
-    $(POWER_OUT)/%.unknown.log
+    $(POWER_OUT)/%.bound.saif $(POWER_OUT)/%.bound.power $(POWER_OUT)/%.unknown.log
 .PHONY: check_power check_faults_power
 
 $(POWER_OUT)/setup.done: FORCE
@@ -254,32 +254,51 @@ $(POWER_OUT)/%.unknown.log: $(POWER_OUT)/%.top.saif $(POWER_OUT)/%.tile.saif
 	    || { cat $@.part; exit 1; }
 	@mv $@.part $@
 
+# BOUND
+# Time at x in a run's window is counted as toggling at the same signal's
+# rate in the workload run.
+$(POWER_OUT)/%.bound.saif: $(POWER_OUT)/%.saif
+	@$(CHECK_PYTHON) scripts/checks/power_bound.py --name twe_cluster --run $< --design design.json \
+	    --full $(POWER_OUT)/workload.$(lastword $(subst ., ,$*)).saif --output $@ > $@.log || { cat $@.log; exit 1; }
+
 power_count_top = 1
 power_count_tile = $$(wc -w < $(POWER_OUT)/block.scopes)
 
+# One power run for a part's activity file, the run's own or its bound.
+define power_run
+POWER_NAME=twe_cluster.power POWER_RUN=$(2) POWER_SAIF=$(3) POWER_RESULT=$(4) POWER_COUNT=$(power_count_$(1)) \
+    POWER_DEF=$(POWER_DEF_$(1)) POWER_SPEF='$(POWER_SPEF_$(1))' POWER_LIBS='$(TT_LIBS) $(POWER_MACRO_LIBS_$(1))' \
+    POWER_MACRO_LEFS='$(POWER_MACRO_LEFS_$(1))' POWER_SDC=$(POWER_SDC_$(1)) \
+    $(CHECK_OPENROAD) scripts/checks/power.tcl > $(4).log 2>&1 \
+    || { grep '^CHECK' $(4).log || echo "CHECK twe_cluster.power: FAIL not measured: see $(4).log"; exit 1; }
+endef
+
 define power_part
 $(POWER_OUT)/%.$(1).power: $(POWER_OUT)/%.$(1).saif
-	@POWER_NAME=twe_cluster.power POWER_RUN=$$* POWER_SAIF=$$< POWER_RESULT=$$@ POWER_COUNT=$$(power_count_$(1)) \
-	    POWER_DEF=$(POWER_DEF_$(1)) POWER_SPEF='$(POWER_SPEF_$(1))' POWER_LIBS='$(TT_LIBS) $(POWER_MACRO_LIBS_$(1))' \
-	    POWER_MACRO_LEFS='$(POWER_MACRO_LEFS_$(1))' POWER_SDC=$(POWER_SDC_$(1)) \
-	    $(CHECK_OPENROAD) scripts/checks/power.tcl > $(POWER_OUT)/$$*.$(1).power.log 2>&1 \
-	    || { grep '^CHECK' $(POWER_OUT)/$$*.$(1).power.log || echo "CHECK twe_cluster.power: FAIL not measured: see $(POWER_OUT)/$$*.$(1).power.log"; exit 1; }
+	@$$(call power_run,$(1),$$*,$$<,$$@)
+
+$(POWER_OUT)/%.$(1).bound.power: $(POWER_OUT)/%.$(1).bound.saif
+	@$$(call power_run,$(1),$$*,$$<,$$@)
 endef
 $(foreach part,$(POWER_PARTS),$(eval $(call power_part,$(part))))
 
 POWER_SCOPE = "the final netlists at TT: the top's standard cells and the eight tiles'"
 POWER_RATIO_RUN = $(CHECK_PYTHON) scripts/checks/power_ratio.py --name twe_cluster --scope $(POWER_SCOPE) \
     --full $(call power_files,workload)
+bound_files = $(foreach part,$(POWER_PARTS),$(POWER_OUT)/$(1).$(part).bound.power)
 
-check_power: $(foreach run,$(POWER_RUNS),$(call power_files,$(run)) $(POWER_OUT)/$(run).unknown.log)
+check_power: $(foreach run,$(POWER_RUNS),$(call power_files,$(run)) $(POWER_OUT)/$(run).unknown.log) \
+    $(call bound_files,idle) $(call bound_files,two_tiles)
 	@head -qn1 $(foreach run,$(POWER_RUNS),$(POWER_OUT)/$(run).unknown.log)
+	@grep -h 'at x counted' $(POWER_OUT)/*.bound.saif.log
 	$(call run_check,twe_cluster.power,$(POWER_OUT)/check.log,$(POWER_RATIO_RUN) --idle $(call power_files,idle) \
-	    --two-tiles $(call power_files,two_tiles))
+	    --two-tiles $(call power_files,two_tiles) --idle-bound $(call bound_files,idle) --two-tiles-bound $(call bound_files,two_tiles))
 
 # The bad input takes the full load's activity as the idle run's.
-check_faults_power: $(call power_files,workload) $(call power_files,two_tiles)
+check_faults_power: $(call power_files,workload) $(call power_files,two_tiles) $(call bound_files,two_tiles)
 	$(call expect_failure,twe_cluster.power,$(FAULTS_OUT)/power.log,$(POWER_RATIO_RUN) --idle $(call power_files,workload) \
-	    --two-tiles $(call power_files,two_tiles))
+	    --two-tiles $(call power_files,two_tiles) --idle-bound $(call power_files,workload) \
+	    --two-tiles-bound $(call bound_files,two_tiles))
 
 # FLAT TIMING ACROSS THE HIERARCHY
 # Reads the netlists and parasitics of both levels' last whole sign-off runs.

@@ -8,6 +8,8 @@ parser.add_argument("--name", required=True, help="prefix of the result lines")
 parser.add_argument("--full", nargs="+", required=True, help="power files of the full-load run, one a part")
 parser.add_argument("--idle", nargs="+", required=True)
 parser.add_argument("--two-tiles", nargs="+", required=True)
+parser.add_argument("--idle-bound", nargs="+", required=True, help="idle power with x counted as full-load toggling")
+parser.add_argument("--two-tiles-bound", nargs="+", required=True)
 parser.add_argument("--scope", required=True, help="what the figures cover, for the log")
 arguments = parser.parse_args()
 print(f"standard-cell power of {arguments.scope}")
@@ -28,14 +30,21 @@ def total(paths):
     return power
 
 
+# A run passes when both its ratio and its bound, with every signal at x
+# counted as toggling at its full-load rate, are within the limit.
 full = total(arguments.full)
 print(f"full load {full * 1e3:.3f} mW")
 failures = 0
-for run, paths in (("idle", arguments.idle), ("two_tiles", arguments.two_tiles)):
+runs = (("idle", arguments.idle, arguments.idle_bound), ("two_tiles", arguments.two_tiles, arguments.two_tiles_bound))
+for run, paths, bound_paths in runs:
     power = total(paths)
+    bound = total(bound_paths)
     ratio = power / full
-    passed = ratio <= LIMITS[run]
+    bound_ratio = bound / full
+    passed = ratio <= LIMITS[run] and bound_ratio <= LIMITS[run]
     failures += not passed
-    print(f"{run} {power * 1e3:.3f} mW")
-    print(f"CHECK {arguments.name}.{run}_power_ratio: {'PASS' if passed else 'FAIL'} {ratio:.3f} <={LIMITS[run]}")
+    print(f"{run} {power * 1e3:.3f} mW, bound {bound * 1e3:.3f} mW")
+    print(f"CHECK {arguments.name}.{run}_power_ratio: {'PASS' if passed else 'FAIL'} {ratio:.3f} <={LIMITS[run]}"
+          f" (bound with x as full-load toggling {bound_ratio:.3f}"
+          f"{', over the limit' if bound_ratio > LIMITS[run] else ''})")
 sys.exit(1 if failures else 0)
