@@ -186,10 +186,13 @@ POWER_MACRO_LEFS_top = $(CLUSTER_MACRO_LEFS)
 POWER_MACRO_LIBS_top = $(foreach macro,$(MACROS_twe_cluster),$(LIB_DIR)/$(macro).lib) build/twe_tile/twe_tile_tt.lib
 POWER_SDC_top = constraints/twe_cluster_func.sdc
 POWER_SDC_tile = constraints/twe_tile_func.sdc
+# Eight register reads ahead of the idle window write every entry of both
+# host link FIFOs, whose storage has no reset.
+POWER_PROLOGUE_idle := +prologue_reads=8
 POWER_INPUTS = $(POWER_NETLISTS) $(foreach part,$(POWER_PARTS),$(POWER_DEF_$(part)) $(POWER_SPEF_$(part))) \
     $(POWER_MACRO_LEFS_top) $(POWER_MACRO_LIBS_top)
 VCD_ACTIVITY = $(CHECKS_OUT)/bin/vcd_activity
-power_plusargs = $$(cat $(POWER_OUT)/$(1).plusargs)
+power_plusargs = $$(cat $(POWER_OUT)/$(1).plusargs) $(POWER_PROLOGUE_$(1))
 power_figure = $$(awk '$$1 == "FIGURE" && $$2 == "$(1)_$(2)_ns" {print $$3}' $(3))
 power_files = $(foreach part,$(POWER_PARTS),$(POWER_OUT)/$(1).$(part).power)
 

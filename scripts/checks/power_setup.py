@@ -78,9 +78,11 @@ output.mkdir(parents=True, exist_ok=True)
     f"`define POWER_BENCH {bench['top']}\n"
     "`define POWER_SCOPES bench.dut\n")
 include = [f"+incdir+{folder}" for folder in bench.get("inc", [])]
+
+# The wrapper comes after the packages that it imports.
 (output / "files.f").write_text("\n".join(
-    include + [str(output / "setup.svh"), "scripts/checks/power_dump.sv"] + files + arguments.netlists + [arguments.cells]
-    + bench_files) + "\n")
+    include + [str(output / "setup.svh")] + files + arguments.netlists + [arguments.cells] + bench_files
+    + ["scripts/checks/power_dump.sv"]) + "\n")
 (output / "block.scopes").write_text(" ".join(scopes) + "\n")
 (output / "block.instances").write_text(" ".join(instances) + "\n")
 (output / "macro.models").write_text(" ".join(models) + "\n")
