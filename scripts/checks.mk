@@ -132,7 +132,8 @@ FAULT_CLUSTER_DEF = $(or $(CLUSTER_DEF),build/twe_cluster/placed.def)
 FAULT_SCAN_NETLIST = $(call latest,twe_tile,$(SCAN_CHECK_STAGES),v)
 plant = $(CHECK_PYTHON) tests/checks/layout_faults.py $(1) $(2) $(FAULTS_OUT)/$(1).def &&
 
-check_faults: check_faults_layout check_faults_latency check_faults_scan check_faults_power check_faults_flat check_faults_skew
+check_faults: check_faults_layout check_faults_latency check_faults_scan check_faults_power check_faults_power_bound \
+    check_faults_flat check_faults_skew
 
 .PHONY: check_faults_layout check_faults_latency check_faults_scan
 check_faults_layout:
@@ -198,7 +199,7 @@ power_files = $(foreach part,$(POWER_PARTS),$(POWER_OUT)/$(1).$(part).power)
 
 .PRECIOUS: $(POWER_OUT)/%.window $(foreach part,$(POWER_PARTS),$(POWER_OUT)/%.$(part).saif $(POWER_OUT)/%.$(part).power) \
     $(POWER_OUT)/%.bound.saif $(POWER_OUT)/%.bound.power $(POWER_OUT)/%.unknown.log
-.PHONY: check_power check_faults_power
+.PHONY: check_power check_faults_power check_faults_power_bound
 
 $(POWER_OUT)/setup.done: FORCE
 	@for input in $(POWER_INPUTS); do \
@@ -302,6 +303,29 @@ check_faults_power: $(call power_files,workload) $(call power_files,two_tiles) $
 	$(call expect_failure,twe_cluster.power,$(FAULTS_OUT)/power.log,$(POWER_RATIO_RUN) --idle $(call power_files,workload) \
 	    --two-tiles $(call power_files,two_tiles) --idle-bound $(call power_files,workload) \
 	    --two-tiles-bound $(call bound_files,two_tiles))
+
+# The bound's bad input is the idle run with every signal that holds still
+# through the window turned to x for all of it, as a run whose registers
+# never left x would give. The ratio itself does not move, so the bound
+# must fail the line.
+POWER_FAULT_OUT = $(FAULTS_OUT)/power_bound
+power_fault_files = $(foreach part,$(POWER_PARTS),$(POWER_FAULT_OUT)/idle.$(part).bound.power)
+
+$(POWER_FAULT_OUT)/idle.%.bound.power: $(POWER_OUT)/idle.%.saif $(POWER_OUT)/workload.%.saif
+	@mkdir -p $(POWER_FAULT_OUT)
+	@$(CHECK_PYTHON) tests/cases/still_signals_x.py $< $(POWER_FAULT_OUT)/idle.$*.saif > $(POWER_FAULT_OUT)/idle.$*.plant.log
+	@$(CHECK_PYTHON) scripts/checks/power_bound.py --name twe_cluster --run $(POWER_FAULT_OUT)/idle.$*.saif \
+	    --full $(POWER_OUT)/workload.$*.saif --design design.json --output $(POWER_FAULT_OUT)/idle.$*.bound.saif \
+	    > $(POWER_FAULT_OUT)/idle.$*.bound.saif.log
+	@$(call power_run,$*,idle,$(POWER_FAULT_OUT)/idle.$*.bound.saif,$@)
+
+check_faults_power_bound: $(call power_files,workload) $(call power_files,idle) $(call power_files,two_tiles) \
+    $(call bound_files,two_tiles) $(power_fault_files)
+	$(call expect_failure,twe_cluster.idle_power_bound,$(FAULTS_OUT)/power_bound.log,$(POWER_RATIO_RUN) --idle $(call power_files,idle) \
+	    --two-tiles $(call power_files,two_tiles) --idle-bound $(power_fault_files) \
+	    --two-tiles-bound $(call bound_files,two_tiles))
+	@grep -q '^CHECK twe_cluster.idle_power_ratio: FAIL .*over the limit' $(FAULTS_OUT)/power_bound.log \
+	    || { echo "CHECK fault.twe_cluster.idle_power_bound: FAIL the bound did not fail, see $(FAULTS_OUT)/power_bound.log"; exit 1; }
 
 # FLAT TIMING ACROSS THE HIERARCHY
 # Reads the netlists and parasitics of both levels' last whole sign-off runs.
