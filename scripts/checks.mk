@@ -221,6 +221,8 @@ $(POWER_OUT)/%.window: $(POWER_OUT)/setup.done
 	@$(call require_simulator,twe_cluster.power)
 	@$(SIMULATE) || { echo "CHECK twe_cluster.power: FAIL not measured: run $* failed, see $(SIM_LOG)"; exit 1; }
 	@grep -q '^BENCH PASS' $(SIM_LOG) || { echo "CHECK twe_cluster.power: FAIL not measured: run $* did not pass"; exit 1; }
+	@$(if $(POWER_PROLOGUE_$*),grep -q '^POWER NOTE .* register reads queued' $(SIM_LOG) \
+	    || { echo "CHECK twe_cluster.power: FAIL not measured: run $* queued no prologue"; exit 1; })
 	@echo "$(call power_figure,$*,start,$(SIM_LOG)) $(call power_figure,$*,end,$(SIM_LOG))" > $@
 	@test "$$(wc -w < $@)" = 2 || { echo "CHECK twe_cluster.power: FAIL not measured: run $* printed no window"; exit 1; }
 
