@@ -148,7 +148,8 @@ FAULT_SCAN_NETLIST = $(call scan_netlist_$(SCAN_FROM),twe_tile)
 FAULT_SCAN_DEF = $(call scandef_$(SCAN_FROM),twe_tile)
 plant = $(CHECK_PYTHON) tests/cases/layout_faults.py $(1) $(2) $(FAULTS_OUT)/$(1).def &&
 
-check_faults: check_faults_layout check_faults_latency check_faults_scan check_faults_power check_faults_flat check_faults_skew
+check_faults: check_faults_layout check_faults_latency check_faults_scan check_faults_power check_faults_power_bound \
+    check_faults_flat check_faults_skew
 
 .PHONY: check_faults_layout check_faults_latency check_faults_scan
 check_faults_layout:
@@ -205,15 +206,19 @@ POWER_MACRO_LEFS_top = $(CLUSTER_MACRO_LEFS)
 POWER_MACRO_LIBS_top = $(foreach macro,$(MACROS_twe_cluster),$(LIB_DIR)/$(macro).lib) build/twe_tile/twe_tile_tt.lib
 POWER_SDC_top = constraints/twe_cluster_func.sdc
 POWER_SDC_tile = constraints/twe_tile_func.sdc
+# Eight register reads ahead of the idle window write every entry of both
+# host link FIFOs, whose storage has no reset.
+POWER_PROLOGUE_idle := +prologue_reads=8
 POWER_INPUTS = $(POWER_NETLISTS) $(foreach part,$(POWER_PARTS),$(POWER_DEF_$(part)) $(POWER_SPEF_$(part))) \
     $(POWER_MACRO_LEFS_top) $(POWER_MACRO_LIBS_top)
 VCD_ACTIVITY = $(CHECKS_OUT)/bin/vcd_activity
-power_plusargs = $$(cat $(POWER_OUT)/$(1).plusargs)
+power_plusargs = $$(cat $(POWER_OUT)/$(1).plusargs) $(POWER_PROLOGUE_$(1))
 power_figure = $$(awk '$$1 == "FIGURE" && $$2 == "$(1)_$(2)_ns" {print $$3}' $(3))
 power_files = $(foreach part,$(POWER_PARTS),$(POWER_OUT)/$(1).$(part).power)
 
-.PRECIOUS: $(POWER_OUT)/%.window $(foreach part,$(POWER_PARTS),$(POWER_OUT)/%.$(part).saif $(POWER_OUT)/%.$(part).power)
-.PHONY: check_power check_faults_power
+.PRECIOUS: $(POWER_OUT)/%.window $(foreach part,$(POWER_PARTS),$(POWER_OUT)/%.$(part).saif $(POWER_OUT)/%.$(part).power) \
+    $(POWER_OUT)/%.bound.saif $(POWER_OUT)/%.bound.power $(POWER_OUT)/%.unknown.log
+.PHONY: check_power check_faults_power check_faults_power_bound
 
 $(POWER_OUT)/setup.done: FORCE
 	@for input in $(POWER_INPUTS); do \
@@ -235,6 +240,8 @@ $(POWER_OUT)/%.window: $(POWER_OUT)/setup.done
 	@$(call require_simulator,twe_cluster.power)
 	@$(SIMULATE) || { echo "CHECK twe_cluster.power: FAIL not measured: run $* failed, see $(SIM_LOG)"; exit 1; }
 	@grep -q '^BENCH PASS' $(SIM_LOG) || { echo "CHECK twe_cluster.power: FAIL not measured: run $* did not pass"; exit 1; }
+	@$(if $(POWER_PROLOGUE_$*),grep -q '^POWER NOTE .* register reads queued' $(SIM_LOG) \
+	    || { echo "CHECK twe_cluster.power: FAIL not measured: run $* queued no prologue"; exit 1; })
 	@echo "$(call power_figure,$*,start,$(SIM_LOG)) $(call power_figure,$*,end,$(SIM_LOG))" > $@
 	@test "$$(wc -w < $@)" = 2 || { echo "CHECK twe_cluster.power: FAIL not measured: run $* printed no window"; exit 1; }
 
@@ -256,31 +263,90 @@ $(POWER_OUT)/%.top.saif: $(POWER_OUT)/%.window
 $(POWER_OUT)/%.tile.saif: $(POWER_OUT)/%.top.saif
 	@test -f $@
 
+# UNKNOWN SIGNALS
+# Every signal at x for part of a run's window is listed with its time at x,
+# its kind and its scope, in RUN.PART.unknown, and summed up in
+# RUN.unknown.log.
+power_unknown = $(CHECK_PYTHON) scripts/checks/power_unknown.py --saif $(POWER_OUT)/$(1).$(2).saif \
+    --netlist $(POWER_NETLIST_$(2)) --cells $(POWER_OUT)/cells.v --list $(POWER_OUT)/$(1).$(2).unknown
+POWER_NETLIST_top = build/twe_cluster/final.v
+POWER_NETLIST_tile = build/twe_tile/final.v
+
+$(POWER_OUT)/%.unknown.log: $(POWER_OUT)/%.top.saif $(POWER_OUT)/%.tile.saif
+	@{ $(call power_unknown,$*,top) --title "$* top" --macros $$(cat $(POWER_OUT)/macro.models) $(POWER_NETLIST_tile) \
+	      --blocks $$(cat $(POWER_OUT)/block.instances) \
+	  && $(call power_unknown,$*,tile) --title "$* tile, all instances"; } > $@.part \
+	    || { cat $@.part; exit 1; }
+	@mv $@.part $@
+
+# BOUND
+# Time at x in a run's window is counted as toggling at the same signal's
+# rate in the workload run.
+$(POWER_OUT)/%.bound.saif: $(POWER_OUT)/%.saif
+	@$(CHECK_PYTHON) scripts/checks/power_bound.py --name twe_cluster --run $< --design design.json \
+	    --full $(POWER_OUT)/workload.$(lastword $(subst ., ,$*)).saif --output $@ > $@.log || { cat $@.log; exit 1; }
+
 power_count_top = 1
 power_count_tile = $$(wc -w < $(POWER_OUT)/block.scopes)
 
+# One power run for a part's activity file, the run's own or its bound.
+define power_run
+POWER_NAME=twe_cluster.power POWER_RUN=$(2) POWER_SAIF=$(3) POWER_RESULT=$(4) POWER_COUNT=$(power_count_$(1)) \
+    POWER_DEF=$(POWER_DEF_$(1)) POWER_SPEF='$(POWER_SPEF_$(1))' POWER_LIBS='$(TT_LIBS) $(POWER_MACRO_LIBS_$(1))' \
+    POWER_MACRO_LEFS='$(POWER_MACRO_LEFS_$(1))' POWER_SDC=$(POWER_SDC_$(1)) \
+    $(CHECK_OPENROAD) scripts/checks/power.tcl > $(4).log 2>&1 \
+    || { grep '^CHECK' $(4).log || echo "CHECK twe_cluster.power: FAIL not measured: see $(4).log"; exit 1; }
+endef
+
 define power_part
 $(POWER_OUT)/%.$(1).power: $(POWER_OUT)/%.$(1).saif
-	@POWER_NAME=twe_cluster.power POWER_RUN=$$* POWER_SAIF=$$< POWER_RESULT=$$@ POWER_COUNT=$$(power_count_$(1)) \
-	    POWER_DEF=$(POWER_DEF_$(1)) POWER_SPEF='$(POWER_SPEF_$(1))' POWER_LIBS='$(TT_LIBS) $(POWER_MACRO_LIBS_$(1))' \
-	    POWER_MACRO_LEFS='$(POWER_MACRO_LEFS_$(1))' POWER_SDC=$(POWER_SDC_$(1)) \
-	    $(CHECK_OPENROAD) scripts/checks/power.tcl > $(POWER_OUT)/$$*.$(1).power.log 2>&1 \
-	    || { grep '^CHECK' $(POWER_OUT)/$$*.$(1).power.log || echo "CHECK twe_cluster.power: FAIL not measured: see $(POWER_OUT)/$$*.$(1).power.log"; exit 1; }
+	@$$(call power_run,$(1),$$*,$$<,$$@)
+
+$(POWER_OUT)/%.$(1).bound.power: $(POWER_OUT)/%.$(1).bound.saif
+	@$$(call power_run,$(1),$$*,$$<,$$@)
 endef
 $(foreach part,$(POWER_PARTS),$(eval $(call power_part,$(part))))
 
 POWER_SCOPE = "the final netlists at TT: the top's standard cells and the eight tiles'"
 POWER_RATIO_RUN = $(CHECK_PYTHON) scripts/checks/power_ratio.py --name twe_cluster --scope $(POWER_SCOPE) \
     --full $(call power_files,workload)
+bound_files = $(foreach part,$(POWER_PARTS),$(POWER_OUT)/$(1).$(part).bound.power)
 
-check_power: $(foreach run,$(POWER_RUNS),$(call power_files,$(run)))
+check_power: $(foreach run,$(POWER_RUNS),$(call power_files,$(run)) $(POWER_OUT)/$(run).unknown.log) \
+    $(call bound_files,idle) $(call bound_files,two_tiles)
+	@head -qn1 $(foreach run,$(POWER_RUNS),$(POWER_OUT)/$(run).unknown.log)
+	@grep -h 'at x counted' $(POWER_OUT)/*.bound.saif.log
 	$(call run_check,twe_cluster.power,$(POWER_OUT)/check.log,$(POWER_RATIO_RUN) --idle $(call power_files,idle) \
-	    --two-tiles $(call power_files,two_tiles))
+	    --two-tiles $(call power_files,two_tiles) --idle-bound $(call bound_files,idle) --two-tiles-bound $(call bound_files,two_tiles))
 
 # The bad input takes the full load's activity as the idle run's.
-check_faults_power: $(call power_files,workload) $(call power_files,two_tiles)
+check_faults_power: $(call power_files,workload) $(call power_files,two_tiles) $(call bound_files,two_tiles)
 	$(call expect_failure,twe_cluster.power,$(FAULTS_OUT)/power.log,$(POWER_RATIO_RUN) --idle $(call power_files,workload) \
-	    --two-tiles $(call power_files,two_tiles))
+	    --two-tiles $(call power_files,two_tiles) --idle-bound $(call power_files,workload) \
+	    --two-tiles-bound $(call bound_files,two_tiles))
+
+# The bound's bad input is the idle run with every signal that holds still
+# through the window turned to x for all of it, as a run whose registers
+# never left x would give. The ratio itself does not move, so the bound
+# must fail the line.
+POWER_FAULT_OUT = $(FAULTS_OUT)/power_bound
+power_fault_files = $(foreach part,$(POWER_PARTS),$(POWER_FAULT_OUT)/idle.$(part).bound.power)
+
+$(POWER_FAULT_OUT)/idle.%.bound.power: $(POWER_OUT)/idle.%.saif $(POWER_OUT)/workload.%.saif
+	@mkdir -p $(POWER_FAULT_OUT)
+	@$(CHECK_PYTHON) tests/cases/still_signals_x.py $< $(POWER_FAULT_OUT)/idle.$*.saif > $(POWER_FAULT_OUT)/idle.$*.plant.log
+	@$(CHECK_PYTHON) scripts/checks/power_bound.py --name twe_cluster --run $(POWER_FAULT_OUT)/idle.$*.saif \
+	    --full $(POWER_OUT)/workload.$*.saif --design design.json --output $(POWER_FAULT_OUT)/idle.$*.bound.saif \
+	    > $(POWER_FAULT_OUT)/idle.$*.bound.saif.log
+	@$(call power_run,$*,idle,$(POWER_FAULT_OUT)/idle.$*.bound.saif,$@)
+
+check_faults_power_bound: $(call power_files,workload) $(call power_files,idle) $(call power_files,two_tiles) \
+    $(call bound_files,two_tiles) $(power_fault_files)
+	$(call expect_failure,twe_cluster.idle_power_bound,$(FAULTS_OUT)/power_bound.log,$(POWER_RATIO_RUN) --idle $(call power_files,idle) \
+	    --two-tiles $(call power_files,two_tiles) --idle-bound $(power_fault_files) \
+	    --two-tiles-bound $(call bound_files,two_tiles))
+	@grep -q '^CHECK twe_cluster.idle_power_ratio: FAIL .*over the limit' $(FAULTS_OUT)/power_bound.log \
+	    || { echo "CHECK fault.twe_cluster.idle_power_bound: FAIL the bound did not fail, see $(FAULTS_OUT)/power_bound.log"; exit 1; }
 
 # FLAT TIMING ACROSS THE HIERARCHY
 # Reads the netlists and parasitics of both levels' last whole sign-off runs.
