@@ -40,3 +40,23 @@ name = ["*"]
 modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
+
+# CLOCK GATE CHECK
+# Two control mutants change only how often the tile's clock gates open, which
+# no port shows. A checker bound into each tile and each clock gate cell judges
+# every edge of the root and stage gates against the tile's pins. It looks
+# inside the design, so it runs as a bench of its own on three of the runs, and
+# counts for coverage and mutants but not at a release or on the netlists.
+[[extra_bench]]
+top = "twe_tb"
+files = [
+    "rtl/twe_async_fifo.sv", "rtl/twe_bist.sv", "rtl/twe_cfg_access.sv", "rtl/twe_cluster.sv",
+    "rtl/twe_crossbar.sv", "rtl/twe_decoder.sv", "rtl/twe_fetch.sv", "rtl/twe_hazard_collect.sv",
+    "rtl/twe_hazard_fifo.sv", "rtl/twe_host_link.sv", "rtl/twe_import_select.sv", "rtl/twe_link_reset.sv",
+    "rtl/twe_log_drain.sv", "rtl/twe_neighbor.sv", "rtl/twe_packer.sv", "rtl/twe_registers.sv",
+    "rtl/twe_sram_256x128.sv", "rtl/twe_sram_256x64.sv", "rtl/twe_sync2.sv",
+    "tb/twe_bench_pkg.sv", "tb/twe_model_pkg.sv", "tb/twe_program_pkg.sv", "tb/twe_bench_if.sv",
+    "tb/twe_testbench_pkg.sv", "tb/twe_clock_check.sv", "tb/twe_tb.sv",
+]
+inc = ["tb"]
+plusargs = ["+test=directed +seed=8", "+test=idle +seed=2", "+test=resets +seed=4"]
