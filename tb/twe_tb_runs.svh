@@ -475,6 +475,8 @@
         end
         count_from_here();
         rerun_after_reset(program_under_test);
+        host_reset_in_traffic();
+        host_reset_in_release();
     endtask
 
     // Register reads in flight across a reset

@@ -637,6 +637,7 @@ class twe_bench;
 
     // RUNS
     `include "twe_tb_runs.svh"
+    `include "twe_tb_link_runs.svh"
 
     task automatic run(string test_name);
         fork

@@ -1,0 +1,57 @@
+    // HOST RESET IN TRAFFIC
+    // The run goes on while both directions of the link carry beats. Records of the passes
+    // after the reset must all arrive, and every request after it is answered normally.
+    task automatic host_reset_in_traffic();
+        int first_id;
+        bit [63:0] value;
+        longint keep_from;
+
+        configure(40, 63, 40, 0, 12, 8'hFF);
+        start_run();
+        traffic(30);
+        repeat (between(10, 40)) @(posedge vif.host_clk);
+        reset_pulse(1'b0, 1'b1, 8, make_request(OP_RREAD, 0, R_END_SLOT, 0, 0), 1'b1, first_id);
+        traffic(20);
+        read_register(R_PASS_COUNT, value);
+        keep_from = longint'(value[15:0] + 1) * 256;
+        finish_and_compare(1'b1, keep_from);
+        clear_records();
+    endtask
+
+    // HOST RESET IN THE LINK RELEASE
+    // A second host reset follows the first after a gap of 0 to 11 host_clk cycles, which
+    // puts it into each step of the release, and into the open link at the end. The phase
+    // between the clocks moves from round to round, and six rounds were needed before the
+    // one-cycle LINK_WAIT step was met. A register write is in flight at the first reset,
+    // and can only land before it or never.
+    task automatic host_reset_in_release();
+        int first_id;
+        bit [63:0] previous, value, again;
+
+        for (int step = 0; step < 72; step++) begin
+            int gap = step % 12;
+            int data = 16 + step;
+            read_register(R_START_SLOT, previous);
+            void'(post_model(OP_RWRITE, 0, R_START_SLOT, 64'(data)));
+            traffic(3);
+            repeat (between(0, 8)) @(posedge vif.host_clk);
+
+            send_hold = 1'b1;
+            host_reset_low(8);
+            drop_requests();
+            model.host_reset();
+            repeat (gap) @(posedge vif.host_clk);
+            reset_pulse(1'b0, 1'b1, 8, make_request(OP_RREAD, 0, R_CONFIG, 0, 0), 1'b1, first_id);
+            wait_all();
+
+            read_register(R_START_SLOT, value);
+            repeat (30) @(posedge vif.host_clk);
+            read_register(R_START_SLOT, again);
+            if (value != again)
+                fail($sformatf("a write from before two host resets took effect after them (gap %0d)", gap));
+            if (value != previous && value != 64'(data))
+                fail($sformatf("START_SLOT reads %h after two host resets (gap %0d)", value, gap));
+            model.start_slot = value[7:0];
+        end
+        check_registers();
+    endtask
