@@ -55,3 +55,54 @@
         end
         check_registers();
     endtask
+
+    // BIST BEHIND WAITING RECORDS
+    // BIST_CTRL is written while the logs hold records that the host does not take. The
+    // march must wait until every record is out, or the log contents would be lost.
+    task automatic bist_behind_records();
+        program_settings_t settings = default_settings();
+        bit [63:0] status, result;
+        longint waited;
+
+        settings.capture_pct = 100;
+        program_under_test.make_random(0, 31, 8'hFF, settings);
+        for (int t = 0; t < 8; t++)
+            for (int j = 0; j < 4; j++)
+                program_under_test.edges[t][j] = 11'(60 + 50 * j);
+        load_program(program_under_test);
+        configure(0, 31, 0, 0, 1, 8'hFF);
+        start_run();
+        ready_mode = READY_LOW;
+
+        // One pass of 32 slots ends long before this, so the cluster is idle
+        repeat (300) @(posedge vif.clk);
+        if (!vif.host_tx_valid)
+            fail("no hazard record waits for the host before BIST_CTRL");
+        void'(post_model(OP_RWRITE, 0, R_BIST_CTRL, 64'h1));
+        repeat (2000) @(posedge vif.clk);
+        if (received.size() != 0)
+            fail("hazard records came out while host_tx_ready was low");
+        ready_mode = READY_ALWAYS;
+        wait_all();
+
+        sync_position();
+        check_records();
+        waited = core_cycles;
+        do begin
+            read_register(R_STATUS, status);
+            if (core_cycles - waited > 20000)
+                fail("BIST does not finish after the records are out");
+        end while (!status[5]);
+        read_register(R_BIST_RESULT, result);
+        $display("BENCH NOTE BIST behind records: STATUS %h BIST_RESULT %h", status[15:0], result[15:0]);
+        if (status[6] || result[1])
+            fail($sformatf("BIST behind records fails good SRAMs: SRAM %0d address %h", result[6:2], result[15:8]));
+        clear_records();
+        first_log_written = -1;
+        for (int t = 0; t < 8; t++)
+            for (int s = 0; s < 256; s++) begin
+                model.imem_written[t][s] = 1'b0;
+                model.dmem_written[t][s] = 1'b0;
+            end
+        count_from_here();
+    endtask

@@ -298,6 +298,7 @@
         run_one_bist(1'b1, KIND_IMEM, 2, 8'h03, 0);
         run_one_bist(1'b1, KIND_LOG, 1, 8'hF1, 63);
         run_one_bist(1'b0, 0, 0, 0, 0);
+        bist_behind_records();
 
         // The SRAMs serve normal work after the tests
         random_program(default_settings(), 8'hFF);
