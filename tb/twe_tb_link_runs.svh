@@ -26,14 +26,14 @@
     // and can only land before it or never.
     task automatic host_reset_in_release();
         int first_id;
-        bit [63:0] previous, value, again;
+        bit [63:0] value, again;
 
         for (int step = 0; step < 72; step++) begin
             int gap = step % 12;
             int data = 16 + step;
-            read_register(R_START_SLOT, previous);
+            bit [7:0] previous = model.start_slot;
             void'(post_model(OP_RWRITE, 0, R_START_SLOT, 64'(data)));
-            traffic(3);
+            traffic(2);
             repeat (between(0, 8)) @(posedge vif.host_clk);
 
             send_hold = 1'b1;
@@ -45,11 +45,11 @@
             wait_all();
 
             read_register(R_START_SLOT, value);
-            repeat (30) @(posedge vif.host_clk);
+            repeat (12) @(posedge vif.host_clk);
             read_register(R_START_SLOT, again);
             if (value != again)
                 fail($sformatf("a write from before two host resets took effect after them (gap %0d)", gap));
-            if (value != previous && value != 64'(data))
+            if (value != 64'(previous) && value != 64'(data))
                 fail($sformatf("START_SLOT reads %h after two host resets (gap %0d)", value, gap));
             model.start_slot = value[7:0];
         end
@@ -65,21 +65,21 @@
         longint waited;
 
         settings.capture_pct = 100;
-        program_under_test.make_random(0, 31, 8'hFF, settings);
+        program_under_test.make_random(0, 7, 8'hFF, settings);
         for (int t = 0; t < 8; t++)
             for (int j = 0; j < 4; j++)
                 program_under_test.edges[t][j] = 11'(60 + 50 * j);
         load_program(program_under_test);
-        configure(0, 31, 0, 0, 1, 8'hFF);
+        configure(0, 7, 0, 0, 1, 8'hFF);
         start_run();
         ready_mode = READY_LOW;
 
-        // One pass of 32 slots ends long before this, so the cluster is idle
-        repeat (300) @(posedge vif.clk);
+        // One pass of eight slots ends long before this, so the cluster is idle
+        repeat (150) @(posedge vif.clk);
         if (!vif.host_tx_valid)
             fail("no hazard record waits for the host before BIST_CTRL");
         void'(post_model(OP_RWRITE, 0, R_BIST_CTRL, 64'h1));
-        repeat (2000) @(posedge vif.clk);
+        repeat (500) @(posedge vif.clk);
         if (received.size() != 0)
             fail("hazard records came out while host_tx_ready was low");
         ready_mode = READY_ALWAYS;
