@@ -58,3 +58,25 @@ sdc = ["constraints/twe_cluster_shift.sdc"]
 workload = "test=workload,seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# BRANCHES THAT NO INPUT REACHES
+[[coverage.exclude]]
+module = "twe_link_reset"
+text = ["if (host_needs_clear_seen)", "if (host_blocked_seen)", "end else if (!core_released_seen) begin"]
+reason = """each reset forces both sides of the link: the core side through u_host_reset_seen, the host side \
+through u_core_reset_seen. The synchronized reset changes at least one edge before any state that it \
+forces, and both cross through two flops, so the other side is forced before it can see that state. \
+Neither side then sees the other block while it releases or is open. These arms serve a reset pulse \
+shorter than one cycle of the other side's clock, which the minimum of 8 cycles of each reset rules out"""
+
+[[coverage.exclude]]
+module = "twe_link_reset"
+text = ["default:"]
+reason = "every code that core_state takes after a reset is one of the five states, and coverage runs start from zeros"
+
+[[coverage.exclude]]
+module = "twe_decoder"
+text = ["if (access_ready) begin"]
+reason = """a tile access holds the access engine for at most six clk cycles after access_start. The \
+decoder reaches S_EXECUTE again only after S_ACCESS has seen access_done, or after a link reset, which \
+holds it for longer than that, so access_ready is high whenever a tile access is in S_EXECUTE"""
