@@ -303,6 +303,7 @@
             run_one_bist(1'b1, kind, index, $urandom_range(255), $urandom_range(width - 1));
         end
         run_one_bist(1'b0, 0, 0, 0, 0);
+        bist_behind_records();
 
         // The SRAMs serve normal work after the tests
         random_program(default_settings(), 8'hFF);
@@ -484,6 +485,8 @@
         end
         count_from_here();
         rerun_after_reset(program_under_test);
+        host_reset_in_traffic();
+        host_reset_in_release();
     endtask
 
     // Register reads in flight across a reset
