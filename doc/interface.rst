@@ -437,6 +437,19 @@ rst_n falling and within 3 host_clk + 3 clk cycles of host_rst_n falling. A
 beat that crosses a host port within that blocking time may be delivered or
 dropped, but never twice and never after the sequence.
 
+Each reset forces both sides of the host link, its own side directly and the
+other side through a synchronizer of the other clock, and the other side is
+forced before any state change that the reset causes can reach it. While the
+link releases or is open, neither side therefore sees the other block again
+without being forced itself, and a new reset of either kind in any step of
+the release starts the sequence again on both sides. A reset pulse shorter
+than one cycle of the other side's clock may be missed there. Such a pulse is
+outside the minimum lengths above, and the link's behaviour after it is not
+specified. A tile access is complete at most 6 clk cycles after the decoder
+starts it, and the link stays closed for longer than that after any reset, so
+a request taken after a reset never waits for an access that began before
+it.
+
 Requests that meet
 ------------------
 
