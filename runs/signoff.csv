@@ -7,20 +7,20 @@ twe_cluster,bench_two_tiles_end_ns,10196.2
 twe_cluster,bench_two_tiles_start_ns,7582.3
 twe_cluster,bench_workload_end_ns,10196.2
 twe_cluster,bench_workload_start_ns,7582.3
-twe_cluster,cell_area_um2,5180.38
-twe_cluster,core_area_um2,113263
+twe_cluster,cell_area_um2,4281.97
+twe_cluster,core_area_um2,113114
 twe_cluster,die_area_um2,113263
 twe_cluster,excepted_endpoints,984
 twe_cluster,exceptions,18
-twe_cluster,hold_slack_ns,0.006519
+twe_cluster,hold_slack_ns,0.007798
 twe_cluster,max_delays_ns,12.776
 twe_cluster,period_ns,1.176
-twe_cluster,power_mw,101.682
-twe_cluster,setup_slack_ns,0.138607
+twe_cluster,power_mw,124.926
+twe_cluster,setup_slack_ns,0.177927
 twe_cluster,synth_cells,15619
 twe_cluster,throughput_geval_per_s,6.8
 twe_cluster,timed_endpoints,35624
-twe_cluster,wire_length_um,552178
+twe_cluster,wire_length_um,534676
 twe_tile,bench_cycles,15388
 twe_tile,bench_evaluations_per_cycle,8
 twe_tile,bench_idle_end_ns,3662
