@@ -1,5 +1,5 @@
 bench-closure-1: tile mutant survivors, coverage holes and meeting requests
-==========================================================================
+===========================================================================
 
 Sign-off runs with ``--only`` on the RTL, at the commits that added each
 change: the tile's mutants (``design,bench,mutants``), the cluster's coverage

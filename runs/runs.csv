@@ -17,3 +17,9 @@ signoff-full-2,twe_tile,signoff,41.5,0.0,7.5,0,0,3950.3,make signoff from a clea
 signoff-full-2,twe_cluster,signoff,138.6,0.0,6.5,0,0,5180.4,make signoff from a clean clone at 08cb2b2; SIGNOFF PASS; every own check passes but the top's instance count
 twe_cluster-place-5,twe_cluster,final,139.9,0.0,9.0,0,0,4176.4,extracted; SS setup and FF hold; placement keeps no buffers; signal wires estimated on M4 and M5; noise cures off; 2238 repair buffers against 14984
 twe_cluster-place-5,twe_cluster,signoff,141.7,0.0,8.5,0,0,4176.4,sign-off slack and electrical groups only; both PASS; other groups not run on this layout
+twe_tile-signoff-4,twe_tile,signoff,41.5,0.0,7.5,0,0,3950.3,whole run at 1f45853 with the full-load power window; SIGNOFF PASS; power 3.864 mW; drop 0.123% VDD and 0.194% VSS
+twe_cluster-ir-2,twe_cluster,signoff,,,,,,,power and ir only at 4c9f584 on the layout of signoff-full-2 with twe_tile-signoff-4; power 125.6 mW; drop 0.961% VDD and 0.859% VSS
+twe_cluster-signoff-5,twe_cluster,signoff,141.7,0.0,8.5,0,0,4192.5,whole run at 37de813 on the layout of twe_cluster-place-5; SIGNOFF PASS; drop 0.904% VDD and 0.859% VSS
+twe_cluster-signoff-6,twe_cluster,signoff,177.9,0.0,7.8,0,0,4282.0,whole run at f0adc6c; core one row inside the north and south edges; long nets cut at 250 um; SIGNOFF PASS; drop 0.927% VDD and 0.867% VSS
+release-1.0,twe_tile,signoff,41.5,0.0,7.5,0,0,3950.3,make signoff RELEASE=1 from a clean clone at 4333645; SIGNOFF PASS under the release bars
+release-1.0,twe_cluster,signoff,177.9,0.0,7.8,0,0,4282.0,make signoff RELEASE=1 from a clean clone at 4333645; SIGNOFF PASS under the release bars; every own check passes; exit 0
