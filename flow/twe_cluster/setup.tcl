@@ -84,10 +84,9 @@ set block(broadcast_inputs) {rst_n host_rst_n scan_en}
 # REPAIR AFTER THE TREE
 set block(free_after_tree) {scan_en}
 set block(setup_margin) 20               ;# ps
-# The hold margin covers most of the worst-case crosstalk bound, under which
-# early paths lose all coupling and the late capture clock counts it twice.
-# The top has room for the buffers and setup slack to spare.
-set block(hold_margin) 40                ;# ps, on top of the 8 ps hold uncertainty
+# Hold under the crosstalk bound is repaired at the endpoints that miss it,
+# in the eco stage. A blanket margin of 40 ps cost about 10,000 buffers.
+set block(hold_margin) 5                 ;# ps, on top of the 8 ps hold uncertainty
 
 # FINISH
 set block(fillers) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

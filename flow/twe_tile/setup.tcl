@@ -54,11 +54,9 @@ set block(broadcast_inputs) {rst_n scan_en}   ;# reach every register, not port 
 # Its setup counts in the shift mode alone, at 10 ns.
 set block(free_after_tree) {scan_en}
 set block(setup_margin) 20               ;# ps
-# The hold margin covers part of the worst-case crosstalk bound, under which
-# early paths lose all coupling and the late capture clock counts it twice.
-# That took up to 31 ps of hold from a layout repaired at 5 ps, and a margin
-# of 35 ps grew the cell area by 12%.
-set block(hold_margin) 15                ;# ps, on top of the 8 ps hold uncertainty
+# Hold under the crosstalk bound is repaired at the endpoints that miss it,
+# in the eco stage. A blanket margin of 15 ps cost about 590 cells.
+set block(hold_margin) 5                 ;# ps, on top of the 8 ps hold uncertainty
 
 # FINISH
 set block(fillers) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
