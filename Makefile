@@ -131,13 +131,19 @@ $(BUILD)/synth.hash: FORCE | $(BUILD)/logs $(BUILD)/reports
 $(BUILD)/synth.v: $(BUILD)/synth.hash
 	$(call run_synth)
 
-# The eco stage also reads its list of swaps (see ECO below).
+# Routed stages read their parasitics from an extraction as sign-off's
+# (flow/extract.tcl). The eco stage also reads its list of swaps (see ECO
+# below) and scales the parasitics for the crosstalk bound.
 ECO_MARGIN := 5
 ECO_SCALE := scripts/checks/scale_coupling.py
 ECO_LIBS = $(SS_LIBS) $(MACRO_LIBS)
 ECO_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
-STAGE_EXTRA_eco = $(BUILD)/eco_swaps.txt
+STAGE_EXTRA_droute = flow/extract.tcl flow/routed.tcl
+STAGE_EXTRA_eco = flow/extract.tcl flow/routed.tcl $(BUILD)/eco_swaps.txt $(ECO_SCALE)
+STAGE_EXTRA_final = flow/extract.tcl flow/routed.tcl
 export FLOW_ECO_SWAPS = $(BUILD)/eco_swaps.txt
+export FLOW_ECO_SCALE = $(ECO_SCALE)
+export FLOW_PYTHON = $(PYTHON_EXE)
 
 define stage_rules
 $(BUILD)/$(1).hash: $(INPUT_$(1)) $(STAGE_EXTRA_$(1)) FORCE | $(BUILD)/logs $(BUILD)/reports
@@ -150,18 +156,16 @@ $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
 
 # ECO
 # Cells on paths that miss setup under the crosstalk bound move to a faster
-# threshold voltage (flow/eco_swaps.tcl), and the eco stage applies the list
-# to the routed database. The list is found by the open timer from the
-# platform's extraction rules, since the router's own extraction keeps about
-# half of that coupling. It does not yet set the platform's via resistances,
-# which sign-off sets (run record crosstalk-2).
+# threshold voltage (flow/eco_swaps.tcl), found by the open timer on the
+# routed layout's parasitics. The eco stage applies the list to the routed
+# database, then repairs hold where an endpoint misses it under the bound.
 
 $(BUILD)/eco_swaps.hash: $(BUILD)/droute.odb FORCE
-	$(call write_stamp,$(BUILD)/droute.odb $(BUILD)/droute.def flow/eco_swaps.tcl $(ECO_SCALE) $(SDC_FUNC) $(ECO_LEFS),$(ECO_LIBS) $(ECO_MARGIN) $(ROUTE_THREADS))
+	$(call write_stamp,$(BUILD)/droute.odb $(BUILD)/droute.def $(BUILD)/droute.spef flow/eco_swaps.tcl $(ECO_SCALE) $(SDC_FUNC) $(ECO_LEFS),$(ECO_LIBS) $(ECO_MARGIN) $(ROUTE_THREADS))
 
 $(BUILD)/eco_swaps.txt: $(BUILD)/eco_swaps.hash
 	@echo "eco swaps"; ECO_OUT=$(BUILD)/eco ECO_MARGIN=$(ECO_MARGIN) ECO_LEFS='$(ECO_LEFS)' ECO_LIBS='$(ECO_LIBS)' \
-	ECO_DEF=$(BUILD)/droute.def ECO_SDC=$(SDC_FUNC) ECO_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	ECO_DEF=$(BUILD)/droute.def ECO_SPEF=$(BUILD)/droute.spef ECO_SDC=$(SDC_FUNC) \
 	ECO_PYTHON=$(PYTHON_EXE) ECO_SCALE=$(ECO_SCALE) \
 	openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco_swaps.tcl > $(BUILD)/logs/eco_swaps.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/eco_swaps.log; exit 1; }

@@ -1,3 +1,5 @@
+source $flow_dir/routed.tcl
+
 set_routing_layers -signal $block(min_layer)-$block(max_layer) -clock $block(clock_layers)
 
 # DETAILED ROUTE
@@ -10,5 +12,6 @@ write_def $build/droute.def
 set results_written 1
 
 # ROUTED TIMING
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+flow::extract_routed $build/droute.def $build/droute.spef
+flow::read_parasitics $build/droute.spef
 flow::report_port_skew

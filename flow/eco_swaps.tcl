@@ -1,9 +1,10 @@
 # SETUP UNDER THE CROSSTALK BOUND
-# The routed layout is extracted with the platform's rules. Late paths see
-# every coupling capacitance doubled and early paths none of it, and the
-# cells on each path that misses setup at SS are moved to the next faster
-# threshold voltage, one step a round. Cells of
-# the three flavours share their outline and pins, so the routing stays.
+# The routed layout's parasitics, extracted as sign-off extracts them, are
+# scaled for the bound. Late paths see every coupling capacitance doubled
+# and early paths none of it, and the cells on each path that misses setup
+# at SS are moved to the next faster threshold voltage, one step a round.
+# Cells of the three flavours share their outline and pins, so the routing
+# stays.
 set out $env(ECO_OUT)
 set margin $env(ECO_MARGIN)
 file mkdir $out
@@ -17,10 +18,8 @@ foreach library $env(ECO_LIBS) {
 read_def $env(ECO_DEF)
 
 # PARASITICS
-extract_parasitics -ext_model_file $env(ECO_RULES)
-write_spef $out/extracted.spef
-exec $env(ECO_PYTHON) $env(ECO_SCALE) --name eco --spef $out/extracted.spef --factor 2 --output $out/late.spef
-exec $env(ECO_PYTHON) $env(ECO_SCALE) --name eco --spef $out/extracted.spef --factor 0 --output $out/early.spef
+exec $env(ECO_PYTHON) $env(ECO_SCALE) --name eco --spef $env(ECO_SPEF) --factor 2 --output $out/late.spef
+exec $env(ECO_PYTHON) $env(ECO_SCALE) --name eco --spef $env(ECO_SPEF) --factor 0 --output $out/early.spef
 proc read_parasitics {out} {
     read_spef -max $out/late.spef
     read_spef -min $out/early.spef

@@ -1,3 +1,5 @@
+source $flow_dir/routed.tcl
+
 # FILL
 # Every gap in the rows gets a filler, so that wells and rails run through.
 filler_placement $block(fillers)
@@ -10,7 +12,8 @@ write_def $build/final.def
 set results_written 1
 
 # ROUTED TIMING
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+flow::extract_routed $build/final.def $build/final.spef
+flow::read_parasitics $build/final.spef
 flow::report_port_skew
 
 # SCAN CHAINS

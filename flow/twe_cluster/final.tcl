@@ -1,3 +1,5 @@
+source $flow_dir/routed.tcl
+
 source $flow_dir/$level/lib.tcl
 cluster::read_tile_chains
 
@@ -18,7 +20,8 @@ write_def $build/final.def
 set results_written 1
 
 # ROUTED TIMING
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+flow::extract_routed $build/final.def $build/final.spef
+flow::read_parasitics $build/final.spef
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 cluster::report_clock_balance [cluster::tile_names] [cluster::sram_clock_pins]
 cluster::report_port_skew

@@ -1,0 +1,34 @@
+# ROUTED PARASITICS
+# The routed layout is extracted by OpenROAD as sign-off extracts it
+# (flow/extract.tcl).
+proc flow::macro_lefs {} {
+    global block build platform
+    set lefs [lmap macro $block(macros) {string cat $platform/lef/$macro.lef}]
+    foreach name $block(hardened) {
+        lappend lefs [file dirname $build]/$name/$name.lef
+    }
+    return $lefs
+}
+
+proc flow::extract_routed {def spef} {
+    global build platform stage flow_dir
+    set ::env(EXTRACT_LEFS) [concat $::env(FLOW_TECH_LEF) $::env(FLOW_CELL_LEFS) [flow::macro_lefs]]
+    set ::env(EXTRACT_LIBS) $::env(FLOW_LIBS)
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_PLATFORM) $platform
+    set ::env(EXTRACT_SPEF) $spef
+    exec openroad -no_init -no_splash -exit -threads [ord::thread_count] $flow_dir/extract.tcl \
+        > $build/logs/${stage}_extract.log 2>@1
+}
+
+# The file serves every corner. A second file, where given, replaces the
+# early side alone. Input ports that nothing reads have no wire and are not
+# in the file, so their nets keep an estimate, without which the timer
+# reports the design as unwired.
+proc flow::read_parasitics {spef {early_spef ""}} {
+    estimate_parasitics -placement
+    read_spef $spef
+    if {$early_spef ne ""} {
+        read_spef -min $early_spef
+    }
+}
