@@ -49,7 +49,8 @@ proc pin_role {master pin} {
     set outputs {}
     set sink 0
     foreach arc_set [$cell timing_arc_sets] {
-        if {[[$arc_set from] name] ne $pin} continue
+        set from [$arc_set from]
+        if {$from eq "NULL" || [$from name] ne $pin} continue
         set role [$arc_set role]
         if {$role eq "combinational"} {
             lappend outputs [[$arc_set to] name]
@@ -76,11 +77,11 @@ foreach port $env(COUPLING_PORTS) {
     if {$net eq "NULL"} {
         give_up "port $port of $design is on no net"
     }
-    lappend queue [list $net 0]
+    lappend queue [list $net 0 $port]
 }
 while {[llength $queue]} {
     set queue [lassign $queue entry]
-    lassign $entry net level
+    lassign $entry net level port
     set name [$net getName]
     if {[dict exists $nets $name]} continue
     set cells 0
@@ -94,9 +95,13 @@ while {[llength $queue]} {
             tree {
                 incr cells
                 foreach output [lindex $role 1] {
-                    set out_net [[$inst findITerm $output] getNet]
+                    set out_iterm [$inst findITerm $output]
+                    if {$out_iterm eq "NULL"} {
+                        give_up "[$inst getName] ([[$inst getMaster] getName]) has no pin $output of its timing model"
+                    }
+                    set out_net [$out_iterm getNet]
                     if {$out_net ne "NULL"} {
-                        lappend queue [list $out_net [expr {$level + 1}]]
+                        lappend queue [list $out_net [expr {$level + 1}] $port]
                     }
                 }
             }
@@ -104,7 +109,7 @@ while {[llength $queue]} {
             default {incr others}
         }
     }
-    dict set nets $name [dict create level $level cells $cells sinks $sinks others $others]
+    dict set nets $name [dict create clock $port level $level cells $cells sinks $sinks others $others]
 }
 if {[dict size $nets] == 0} {
     give_up "no clock net found from $env(COUPLING_PORTS)"
@@ -235,10 +240,11 @@ dict for {name info} $nets {
 
 # TABLE
 # Leaf nets drive register, SRAM or block clock pins. Each net counts in its
-# level, in upper or leaf, and in all.
+# clock's level, in upper or leaf, and in all, over every clock.
 foreach {name info} $nets {
     lassign [dict get $parasitics $name] total ground coupling within
-    set groups [list [dict get $info level] [expr {[dict get $info sinks] > 0 ? "leaf" : "upper"}] all]
+    set groups [list [list [dict get $info clock] [dict get $info level]] \
+        [list all [expr {[dict get $info sinks] > 0 ? "leaf" : "upper"}]] {all all}]
     foreach group $groups {
         if {![info exists count($group)]} {
             set count($group) 0
@@ -265,24 +271,29 @@ foreach {name info} $nets {
 
 puts "clock coupling of $design: [dict size $nets] clock nets from $env(COUPLING_PORTS), $sink_count clock pins at\
     the leaves, $spef_nets nets in $env(COUPLING_SPEF)"
-set format "%-6s %6s %6s %10s %10s %6s %9s  %s"
-puts [format $format level nets leaves total_ff coupling share within worst_net]
-set order [lsort -integer [lsearch -all -inline -not -regexp [array names count] {^[a-z]}]]
-lappend order upper leaf all
+set format "%-9s %-6s %6s %6s %10s %10s %6s %9s  %s"
+puts [format $format clock level nets leaves total_ff coupling share within worst_net]
+set order {}
+foreach port $env(COUPLING_PORTS) {
+    foreach group [lsort -integer -index 1 [lsearch -all -inline -index 0 -exact [array names count] $port]] {
+        lappend order $group
+    }
+}
+lappend order {all upper} {all leaf} {all all}
 set rows {}
 foreach group $order {
     if {![info exists count($group)]} continue
     set share [expr {$group_total($group) > 0 ? $group_coupling($group) / $group_total($group) : 0.0}]
-    puts [format $format $group $count($group) $leaves($group) [format %.2f $group_total($group)] \
+    puts [format $format {*}$group $count($group) $leaves($group) [format %.2f $group_total($group)] \
         [format %.2f $group_coupling($group)] [format %.1f%% [expr {100.0 * $share}]] [format %.2f $group_within($group)] \
         [format "%s %.2f fF" $worst($group) $worst_ff($group)]]
-    lappend rows [list $group $count($group) $leaves($group) [format %.3f $group_total($group)] \
+    lappend rows [list {*}$group $count($group) $leaves($group) [format %.3f $group_total($group)] \
         [format %.3f $group_coupling($group)] [format %.4f $share] [format %.3f $group_within($group)] \
         $worst($group) [format %.3f $worst_ff($group)]]
 }
 if {[info exists env(COUPLING_TABLE)] && $env(COUPLING_TABLE) ne ""} {
     set table [open $env(COUPLING_TABLE) w]
-    puts $table [join {level nets leaves total_ff coupling_ff share within_ff worst_net worst_ff} \t]
+    puts $table [join {clock level nets leaves total_ff coupling_ff share within_ff worst_net worst_ff} \t]
     foreach row $rows {
         puts $table [join $row \t]
     }
