@@ -233,16 +233,78 @@ set first_level [[$tech findLayer $block(min_layer)] getRoutingLevel]
 set last_level [[$tech findLayer $block(max_layer)] getRoutingLevel]
 set clock_widths {}
 set clock_spacings {}
+set upper_spacings {}
 foreach layer [$tech getLayers] {
     if {[$layer getType] ne "ROUTING"} continue
     set level [$layer getRoutingLevel]
-    set factor [expr {$level >= $first_level && $level <= $last_level ? 2.0 : 1.0}]
-    lappend clock_widths [$layer getName] [expr {[$layer getWidth] / [$tech getDbUnitsPerMicron]}]
-    lappend clock_spacings [$layer getName] [expr {$factor * [$layer getSpacing] / [$tech getDbUnitsPerMicron]}]
+    set signal [expr {$level >= $first_level && $level <= $last_level}]
+    set spacing [expr {double([$layer getSpacing]) / $unit}]
+    lappend clock_widths [$layer getName] [expr {double([$layer getWidth]) / $unit}]
+    lappend clock_spacings [$layer getName] [expr {($signal ? 2.0 : 1.0) * $spacing}]
+    lappend upper_spacings [$layer getName] [expr {($signal ? 4.0 : 1.0) * $spacing}]
 }
 create_ndr -name clock_spacing -width $clock_widths -spacing $clock_spacings
 assign_ndr -ndr clock_spacing -all_clocks
 puts "clock_spacing: widths $clock_widths, spacings $clock_spacings"
+
+# UPPER CLOCK NETS
+# A net above the leaves is shared by many registers, and its coupling lands
+# on the launch or the capture branch of a path, never on both. Nets whose
+# every load passes the clock on (buffers, inverters, clock gates) keep four
+# times the spacing, two free tracks each side. Three times leaves one free
+# track, as twice does, since every layer's pitch is twice its width.
+set passes {}
+proc passes_clock {iterm} {
+    global passes
+    set master [[$iterm getInst] getMaster]
+    set key [$master getName]/[[$iterm getMTerm] getName]
+    if {![dict exists $passes $key]} {
+        set passed 0
+        set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+        if {$cell ne ""} {
+            foreach arc_set [$cell timing_arc_sets] {
+                set from [$arc_set from]
+                if {$from ne "NULL" && [$from name] eq [[$iterm getMTerm] getName] && [$arc_set role] eq "combinational"} {
+                    set passed 1
+                }
+            }
+        }
+        dict set passes $key $passed
+    }
+    return [dict get $passes $key]
+}
+
+create_ndr -name clock_upper_spacing -width $clock_widths -spacing $upper_spacings
+set upper_nets 0
+set clock_nets 0
+foreach net [$db_block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne "clock_spacing"} continue
+    incr clock_nets
+    set loads 0
+    set upper 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        if {![passes_clock $iterm]} {
+            set upper 0
+            break
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            set upper 0
+        }
+    }
+    if {$upper && $loads > 0} {
+        assign_ndr -ndr clock_upper_spacing -net [$net getName]
+        incr upper_nets
+    }
+}
+if {$upper_nets == 0} {
+    error "no clock net above the leaves found among $clock_nets clock nets"
+}
+puts "clock_upper_spacing: $upper_nets of $clock_nets clock nets, spacings $upper_spacings"
 estimate_parasitics -placement
 
 # SCAN ENABLE
