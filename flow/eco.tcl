@@ -38,12 +38,15 @@ proc eco_read_bound {spef corners} {
     }
 }
 
+# The search gives the worst path of each clock's group.
 proc eco_worst {side scene} {
-    set paths [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1]
-    if {![llength $paths]} {
+    set slacks [lmap path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] {
+        get_property $path slack
+    }]
+    if {![llength $slacks]} {
         error "no $side path at $scene"
     }
-    get_property [lindex $paths 0] slack
+    tcl::mathfunc::min {*}$slacks
 }
 
 proc eco_hold_misses {margin} {
