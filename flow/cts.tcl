@@ -48,11 +48,12 @@ assign_ndr -ndr clock_spacing -all_clocks
 puts "clock_spacing: widths $clock_widths, spacings $clock_spacings"
 
 # UPPER CLOCK NETS
-# A net above the leaves is shared by many registers, and its coupling lands
-# on the launch or the capture branch of a path, never on both. Nets whose
-# every load passes the clock on (buffers, inverters, clock gates) keep four
-# times the spacing, two free tracks each side. Three times leaves one free
-# track, as twice does, since every layer's pitch is twice its width.
+# A net above the leaves is shared by many registers, and on most paths
+# through it its coupling lands on the launch or the capture branch alone,
+# where the bound doubles or drops it. Nets whose every load passes the clock
+# on (buffers, inverters, clock gates) keep four times the spacing, two free
+# tracks each side. Three times leaves one free track, as twice does, since
+# every layer's pitch is twice its width.
 set passes {}
 proc passes_clock {iterm} {
     global passes
