@@ -149,7 +149,7 @@ FAULT_SCAN_DEF = $(call scandef_$(SCAN_FROM),twe_tile)
 plant = $(CHECK_PYTHON) tests/cases/layout_faults.py $(1) $(2) $(FAULTS_OUT)/$(1).def &&
 
 check_faults: check_faults_layout check_faults_latency check_faults_scan check_faults_power check_faults_power_bound \
-    check_faults_flat check_faults_skew
+    check_faults_flat check_faults_flat_ports check_faults_skew
 
 .PHONY: check_faults_layout check_faults_latency check_faults_scan
 check_faults_layout:
@@ -356,7 +356,7 @@ FLAT_SDC = build/handoff/twe_cluster/twe_cluster_func.sdc
 FLAT_LIBS_SS = $(SS_LIBS) $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib
 FLAT_LIBS_FF = $(FF_LIBS) $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib
 
-.PHONY: check_flat check_flat_SS check_flat_FF check_faults_flat check_faults_skew
+.PHONY: check_flat check_flat_SS check_flat_FF check_faults_flat check_faults_flat_ports check_faults_skew
 check_flat: check_flat_SS check_flat_FF
 
 check_flat_SS check_flat_FF: check_flat_%:
@@ -375,6 +375,22 @@ check_faults_flat:
 	$(call expect_failure,twe_cluster.flat_SS,$(FLAT_OUT)/fault/SS.log,FLAT_CORNER=SS FLAT_LIBS='$(FLAT_LIBS_SS)' \
 	    FLAT_TILE_DIR=build/signoff/twe_tile FLAT_TOP_DIR=build/signoff/twe_cluster \
 	    FLAT_SDC=$(FLAT_OUT)/fault/fast.sdc sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl)
+
+# The bad input for the port paths is the functional SDC without its port
+# delays (tests/cases/no_port_delays.py). No port path is timed then, and the
+# check must end without a result rather than pass without printing one.
+check_faults_flat_ports:
+	@mkdir -p $(FLAT_OUT)/fault
+	$(CHECK_PYTHON) tests/cases/no_port_delays.py $(FLAT_SDC) $(FLAT_OUT)/fault/no_ports.sdc
+	@if FLAT_CORNER=SS FLAT_LIBS='$(FLAT_LIBS_SS)' FLAT_TILE_DIR=build/signoff/twe_tile FLAT_TOP_DIR=build/signoff/twe_cluster \
+	    FLAT_SDC=$(FLAT_OUT)/fault/no_ports.sdc sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl \
+	    > $(FLAT_OUT)/fault/no_ports.log 2>&1; then status=0; else status=1; fi; \
+	if [ $$status = 1 ] && grep -q '^CHECK twe_cluster.flat_setup_SS: FAIL not measured: no timed path into an output port' \
+	    $(FLAT_OUT)/fault/no_ports.log; then \
+	    echo "CHECK fault.twe_cluster.flat_ports_SS: PASS rejected, no port path to print"; \
+	else \
+	    echo "CHECK fault.twe_cluster.flat_ports_SS: FAIL the check did not stop without a port path, see $(FLAT_OUT)/fault/no_ports.log"; exit 1; \
+	fi
 
 # The bad input for the skew is the functional SDC with the clock cells of
 # one tile twice as slow, which delays its registers' clock by about the

@@ -39,12 +39,15 @@ proc ends {path} {
     return "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
 }
 
-# Every path is judged by the timer's worst slack. A path search from the
-# input ports, or one over thousands of endpoints, crashed OpenSTA on the
-# flat design, so the paths printed are the worst between registers and the
-# worst into an output port.
+# Every path is judged by the timer's worst slack, and the worst path between
+# registers, into an output port and from an input port is printed. Each
+# search frees the paths of the one before, and the timer crashes on a freed
+# path, so a path is read and reported before the next search.
 set failed 0
 set registers [all_registers]
+set inputs [all_inputs -no_clocks]
+sta::set_report_path_format full_clock_expanded
+sta::set_report_path_digits 2
 foreach {check delay} {setup max hold min} {
     set slack [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
     set between [worst_path $delay -from $registers -to $registers]
@@ -52,16 +55,35 @@ foreach {check delay} {setup max hold min} {
         puts "CHECK twe_cluster.flat_${check}_$corner: FAIL not measured: no timed path between registers"
         exit 1
     }
+    set notes [list [format "NOTE %s between registers %.1f ps, from %s" $check [get_property $between slack] [ends $between]]]
+
+    set port_slack ""
+    foreach {side scope} [list "into an output port" [list -to [all_outputs]] "from an input port" [list -from $inputs]] {
+        set path [worst_path $delay {*}$scope]
+        if {$path eq ""} {
+            puts "CHECK twe_cluster.flat_${check}_$corner: FAIL not measured: no timed path $side"
+            exit 1
+        }
+        set path_slack [get_property $path slack]
+        lappend notes [format "NOTE %s %s %.1f ps, from %s" $check $side $path_slack [ends $path]]
+        if {$port_slack eq "" || $path_slack < $port_slack} {
+            set port_slack $path_slack
+            with_output_to_variable port_report [list sta::report_path_end $path]
+        }
+    }
+    if {![regexp {slack \((MET|VIOLATED)\)} $port_report]} {
+        puts "CHECK twe_cluster.flat_${check}_$corner: FAIL not measured: the worst port path was not reported"
+        exit 1
+    }
+
     if {$slack < 0} {
         set failed 1
     }
     puts [format "CHECK twe_cluster.flat_%s_%s: %s %.1f >=0 (every path, ports included)" $check $corner \
         [expr {$slack >= 0 ? "PASS" : "FAIL"}] $slack]
-    puts [format "NOTE %s between registers %.1f ps, from %s" $check [get_property $between slack] [ends $between]]
-    set output [worst_path $delay -to [all_outputs]]
-    if {$output ne ""} {
-        puts [format "NOTE %s into an output port %.1f ps, from %s" $check [get_property $output slack] [ends $output]]
-    }
+    puts [join $notes \n]
+    puts [format "NOTE %s worst port path %.1f ps" $check $port_slack]
+    puts $port_report
 }
 
 # SKEW OVER ALL TILE REGISTERS
