@@ -34,3 +34,5 @@ record-1.1,twe_tile,signoff,56.6,0.0,3.8,0,0,4016.2,whole run with --record on t
 record-1.1,twe_cluster,signoff,122.7,0.0,10.7,0,0,5163.4,whole run with --record on the layouts of crosstalk-2; SIGNOFF PASS
 release-1.1,twe_tile,signoff,56.6,0.0,3.8,0,0,4016.2,make signoff RELEASE=1 from a clean clone at a51f7a3; SIGNOFF PASS under the release bars
 release-1.1,twe_cluster,signoff,122.7,0.0,10.7,0,0,5163.4,make signoff RELEASE=1 from a clean clone at a51f7a3; SIGNOFF PASS under the release bars; crosstalk bound misses at both levels
+flat-skew-1,twe_tile,final,55.5,0.0,7.6,,0,3982.9,release-1.1 rebuild from the tree stage without the clock spacing rule; router's own timing; tile clock spread 22.5 ps at SS
+flat-skew-1,twe_tile,final,57.8,0.0,4.0,,0,3977.0,release-1.1 rebuild from the tree stage with the clock spacing rule off the entry gate outputs; router's own timing; tile clock spread 22.5 ps at SS
