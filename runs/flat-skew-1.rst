@@ -298,6 +298,7 @@ What was run and what was not
   reference register ``g_hazard[4].u_hazard_fifo.g_entry[1].word[14]``
   shares the register tree with ``u_neighbor.request_in`` down to the same
   ``clkbuf_2_1_0_clk``.
-* The bad input of the flat check was run on the rebuild's layouts at SS
-  only, by the check's script with the make rule's inputs, not through
-  ``make check_faults``.
+* The bad input of the flat check was run with ``make
+  check_faults_flat_ports`` on the rebuild's sign-off runs and hand-off SDC
+  (``CHECK fault.twe_cluster.flat_ports_SS: PASS rejected``), not within
+  the whole ``make check_faults``.
