@@ -294,6 +294,33 @@ ir_maps: | $(IR_PYTHON)
 	    $(if $(strip $(MACRO_LEFS)),--lef $(MACRO_LEFS)) $(if $(BLACKBOX_$(LEVEL)),--tile $(BLACKBOX_$(LEVEL))) \
 	    $(if $(MACROS_$(LEVEL)),--sram $(MACROS_$(LEVEL))) $(if $(IR_BUMPS),--bumps $(IR_BUMPS))
 
+# HAND-OFF NOTES
+# The tables of the integration notes and the plan are written into
+# doc/generated from one whole run: both sign-off runs, the own checks and
+# the drop maps of both levels. The maps carry the run's name with hyphens
+# for spaces, so draw them first with notes_maps.
+NOTES_RUN ?=
+NOTES_BUILD ?= build
+NOTES_FAULTS = build/notes_faults
+space := $(eval) $(eval)
+NOTES_IMAGE_NAME = $(subst $(space),-,$(strip $(NOTES_RUN)))
+.PHONY: notes notes_maps check_faults_notes
+
+notes:
+	@test -n "$(strip $(NOTES_RUN))" || { echo "notes needs NOTES_RUN, the name of the run in $(NOTES_BUILD)"; exit 1; }
+	python3 -B scripts/notes_tables.py --run '$(NOTES_RUN)' --build $(NOTES_BUILD)
+
+notes_maps:
+	@test -n "$(strip $(NOTES_RUN))" || { echo "notes_maps needs NOTES_RUN"; exit 1; }
+	$(MAKE) ir_maps LEVEL=twe_tile IR_NAME=$(NOTES_IMAGE_NAME) IR_RUN=$(NOTES_BUILD)/signoff/twe_tile
+	$(MAKE) ir_maps LEVEL=twe_cluster IR_NAME=$(NOTES_IMAGE_NAME) IR_RUN=$(NOTES_BUILD)/signoff/twe_cluster \
+	    IR_BUMPS=$(NOTES_BUILD)/twe_cluster/bumps.csv
+
+# The generator must refuse a build with one report changed, for each case
+# of tests/cases/notes_faults.py. It needs a whole run, so it is not in CI.
+check_faults_notes:
+	python3 -B tests/cases/notes_faults.py $(NOTES_BUILD) $(NOTES_FAULTS)
+
 # WHOLE SIGN-OFF AND HAND-OFF
 # Every level from a clean checkout to GDS and its whole sign-off run, the
 # tile first since the cluster's run needs the tile's, then the hand-off views

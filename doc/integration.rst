@@ -106,70 +106,37 @@ Power
 
 The VDD and VSS pins of the abstract include the grid's M9 straps (1.6 um
 wide), and the cluster expects bumps on a 50 um array over its whole area,
-VDD and VSS alternating: 23 VDD and 22 VSS bumps. The static drop is shared
-out between the levels: 0.3% inside a tile, 2.1% from bump to tile pin,
-within the 3% of the specification at 1.25 times full load. At full load
-(every tile issuing every cycle) sign-off of run release-1.0 gives 0.12%
-(VDD) and 0.19% (VSS) inside the tile and 0.93% and 0.87% at the top.
-
-.. image:: images/twe_cluster_ir_vdd_release-1.0.png
-   :width: 320
-   :alt: static drop on VDD over the cluster, bumps and tiles marked
-
-.. image:: images/twe_cluster_ir_vss_release-1.0.png
-   :width: 320
-   :alt: static drop on VSS over the cluster, bumps and tiles marked
+VDD and VSS alternating. The static drop is shared out between the levels:
+0.3% inside a tile, 2.1% from bump to tile pin, within the 3% of the
+specification at 1.25 times full load. Full load means every tile issuing
+every cycle.
 
 The maps show each cell pin's drop over the outline at full load, with the
 bumps and the tile outlines, drawn by ``scripts/ir_maps.py`` (``make
-ir_maps``) from the sign-off run. The tile's maps are beside them in
-``doc/images``. The worst points lie in the spine, beside the instruction
-SRAMs, which draw most of the top's current.
+ir_maps``) from the sign-off run of each level.
 
-Power at TT, in mW. Standard cells come from the project's power check on
-the final netlists of run release-1.0, with the bench's workload, idle and
-two_tiles runs. The SRAMs are estimates from the specification's per-macro
-figures (3.0 mW a 256x128 and 2.0 mW a 256x64 at full access, 0.05 mW
-disabled), since their views are typical-only abstracts.
+.. include:: generated/ir.rst
 
-==============================  =========  ==========  =========
-figure                          full load  idle        two tiles
-==============================  =========  ==========  =========
-top, standard cells             4.67       2.70        3.37
-top, of which clock tree        2.12       1.99        2.05
-one running tile                3.87       0.02        3.93
-one tile, of which clock tree   0.96       0.01        1.00
-all tiles                       30.96      0.15        7.86
-SRAMs (estimate)                44.0       0.9         14.6
-total                           79.6       3.8         25.8
-==============================  =========  ==========  =========
+Power is given at TT. Standard cells come from the project's power check on
+the final netlists, with the bench's workload, idle and two_tiles runs. The
+SRAMs are estimates from the per-macro figures of the plan (section SRAM
+power), since their views are typical-only abstracts. For two tiles, the
+running tiles' instruction and delay SRAMs and both logs are taken at full
+access and the other twelve disabled. At idle no tile runs, and the tile
+rows give one of the eight stopped tiles. The power check counts the logic
+that the SRAMs' outputs alone drive as still (its notes give the cause), so
+its top figure at full load is below sign-off's.
 
-For two tiles, the SRAMs are the two tiles' instruction and delay SRAMs and
-both logs at full access and the other twelve disabled. The power check
-counts the logic that the SRAMs' outputs alone drive as still (its notes
-give the cause), so its top figure at full load is 0.9 mW under sign-off's
-5.5 mW. Sign-off's own figure for the whole cluster at full load, which
-also takes the SRAMs' Liberty power, is 124.9 mW.
-
-The current per bump at 0.7 V, spread evenly over the bumps of each rail:
-
-==============================  =========  =================
-figure                          full load  1.25 x full load
-==============================  =========  =================
-estimate above, 79.6 mW         4.9 mA     6.2 mA
-sign-off's figure, 124.9 mW     7.8 mA     9.7 mA
-==============================  =========  =================
+.. include:: generated/power.rst
 
 Clocks and timing
 -----------------
 
-============  ==========  ====================================================
-clock         period      insertion at the cluster's registers (SS, TT, FF),
-                          sign-off of run release-1.0
-============  ==========  ====================================================
-``clk``       1.176 ns    646, 481 and 385 ps, balanced to the tiles' registers
-``host_clk``  1.6 ns      185, 129 and 97 ps
-============  ==========  ====================================================
+The insertion below is the mean clock arrival over each clock's port
+registers at the three corners, as sign-off reports it. The tree of ``clk``
+is balanced to the tiles' registers.
+
+.. include:: generated/clocks.rst
 
 The two clocks are asynchronous, and every crossing between them is inside
 the cluster. The port budgets that the cluster was closed to are:
@@ -210,8 +177,9 @@ Ten scan chains shift at 100 MHz with ``scan_en`` high. Chains 0 to 7 run on
 host clock domain. Their lengths and order are in the scan definitions. The
 project's scan check shifts a pattern through every chain of the hand-off
 netlist, with the lengths and polarities of the hand-off chain definitions
-(at the cluster, each tile's chain taken from the tile's own definitions):
-8 of 8 chains at the tile and 10 of 10 at the cluster in run release-1.0.
+(at the cluster, each tile's chain taken from the tile's own definitions).
+
+.. include:: generated/scan.rst
 
 The memory BIST runs from the host link (*Interface of the
 timing-window evaluator cluster*, section Cluster registers, BIST_CTRL and
@@ -219,21 +187,11 @@ BIST_RESULT). It marches over all 18 SRAMs at once in about 2,560 cycles and
 reports the first SRAM and address that fail. The bench's bist run plants a
 stuck bit in each SRAM in turn, at a random address and bit, and checks that
 BIST_RESULT names that SRAM and address. Sign-off runs it on the cluster's
-final routed netlist from three random starts and from all ones, and it
-passed in run release-1.0. Below are that run's lines on the final
-netlist from all ones (``build/signoff/twe_cluster/gatesim/final``) for the
-first SRAM of each kind, the second log SRAM and the two clean passes. The
-lines of the other 14 SRAMs name their own SRAM in the same way.
+final routed netlist from three random starts and from all ones. The
+bench numbers the SRAMs from 0: the instruction SRAMs 0 to 7, the delay
+SRAMs 8 to 15 and the logs 16 and 17.
 
-::
-
-    BENCH NOTE BIST with no stuck bit: STATUS 0020 BIST_RESULT 0001 after 2558 cycles
-    BENCH NOTE BIST with a stuck bit in SRAM 0 address 59 bit 16: STATUS 0060 BIST_RESULT 5903 (SRAM 0 address 59) after 2559 cycles
-    BENCH NOTE BIST with a stuck bit in SRAM 8 address d1 bit 60: STATUS 0060 BIST_RESULT d123 (SRAM 8 address d1) after 2558 cycles
-    BENCH NOTE BIST with a stuck bit in SRAM 16 address 69 bit 28: STATUS 0060 BIST_RESULT 6943 (SRAM 16 address 69) after 2558 cycles
-    BENCH NOTE BIST with a stuck bit in SRAM 17 address fb bit 24: STATUS 0060 BIST_RESULT fb47 (SRAM 17 address fb) after 2558 cycles
-    BENCH NOTE BIST with no stuck bit: STATUS 0020 BIST_RESULT 0001 after 2559 cycles
-    BENCH PASS
+.. include:: generated/bist.rst
 
 Resets
 ------

@@ -334,8 +334,7 @@ Placed instances
 The sizes are estimates that set the outlines. The top's figure of about
 15,000 counts its logic: the fetch, crossbar, hazard collection, host link,
 BIST and control that synthesis builds, with the tie cells split from them
-and the gates that timing repair rebuilds. The top has no sizing parameter,
-and its logic came out at that estimate (15,993 cells in run release-1.0).
+and the gates that timing repair rebuilds. The top has no sizing parameter.
 
 The top's physical cells follow from the floorplan and are counted apart:
 
@@ -348,16 +347,15 @@ The top's physical cells follow from the floorplan and are counted apart:
   need hold buffers at every corner.
 * The clock tree, which is balanced to the tiles' insertion.
 
-In run release-1.0 these came to 18,959 cells (12,581 taps and end caps,
-1,703 repair buffers, 3,585 hold buffers, 840 clock tree cells and 250 port
-buffers), so the top placed 34,952 instances. The first routed top placed
-47,413, with 14,984 repair buffers, most of them the router's cures against
-crosstalk, which no limit asks for (run twe_cluster-place-5). The
-cluster's total counts every placed instance of the eight tiles and the
-top, physical cells included, against about 207,000: 208,138 in run
-release-1.0. The project's instance check holds the tile's placed
-instances, the top's logic cells and the cluster's total each to within a
-quarter of its figure, and prints the top's physical cells by class.
+The cluster's total counts every placed instance of the eight tiles and the
+top, physical cells included, against about 207,000. The project's instance
+check holds the tile's placed instances, the top's logic cells and the
+cluster's total each to within a quarter of its figure, and prints the top's
+physical cells by class. The first routed top placed 47,413 instances, with
+14,984 repair buffers, most of them the router's cures against crosstalk,
+which no limit asks for (run twe_cluster-place-5).
+
+.. include:: generated/instances.rst
 
 Channels
 ~~~~~~~~
