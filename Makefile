@@ -277,6 +277,26 @@ image_routed: $(BUILD)/final.odb
 	    || { tail $(BUILD)/logs/image_routed.log; exit 1; }
 
 
+# CLOCK COUPLING BY TREE LEVEL
+# Coupling of every clock tree level, from the final layout and the SPEF of
+# the level's last whole sign-off run. The bad input is a copy of that SPEF
+# that names a net of another layout, which the report must refuse.
+COUPLING_OUT = $(BUILD)/reports/clock_coupling
+COUPLING_SPEF = build/signoff/$(LEVEL)/parasitics/SS.spef
+COUPLING_INPUTS = COUPLING_DEF=$(BUILD)/final.def COUPLING_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
+    COUPLING_LIBS='$(SS_LIBS) $(MACRO_LIBS)' COUPLING_PORTS='$(CLOCKS_$(LEVEL))'
+.PHONY: clock_coupling clock_coupling_faults
+
+clock_coupling:
+	@mkdir -p $(COUPLING_OUT)
+	$(COUPLING_INPUTS) COUPLING_SPEF=$(COUPLING_SPEF) COUPLING_TABLE=$(COUPLING_OUT)/levels.tsv \
+	    openroad -no_init -no_splash -exit -threads 1 scripts/clock_coupling.tcl > $(COUPLING_OUT)/report.log 2>&1 \
+	    || { tail -5 $(COUPLING_OUT)/report.log; exit 1; }
+	@grep -v '^\[' $(COUPLING_OUT)/report.log
+
+clock_coupling_faults:
+	$(COUPLING_INPUTS) tests/cases/clock_coupling_foreign.sh $(COUPLING_SPEF) $(COUPLING_OUT)/foreign
+
 # IR DROP MAPS
 # Static drop of one level's sign-off run on VDD and VSS, drawn over the
 # outline into doc/images. IR_NAME names the run in the captions and the file

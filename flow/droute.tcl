@@ -13,5 +13,5 @@ set results_written 1
 
 # ROUTED TIMING
 flow::extract_routed $build/droute.def $build/droute.spef
-flow::read_parasitics $build/droute.spef
+flow::read_parasitics [list $build/droute.spef]
 flow::report_port_skew

@@ -31,11 +31,12 @@ proc eco_read_bound {spef corners} {
         exec $::env(FLOW_PYTHON) $::env(FLOW_ECO_SCALE) --name eco --spef $spef --factor $factor \
             --output $build/eco/bound.$side.spef
     }
-    flow::read_parasitics $spef
+    set reads [list $spef]
     foreach corner $corners {
-        read_spef -corner $corner -max $build/eco/bound.late.spef
-        read_spef -corner $corner -min $build/eco/bound.early.spef
+        lappend reads [list -corner $corner -max $build/eco/bound.late.spef]
+        lappend reads [list -corner $corner -min $build/eco/bound.early.spef]
     }
+    flow::read_parasitics $reads
 }
 
 # The search gives the worst path of each clock's group.
@@ -151,5 +152,5 @@ if {$spef ne "$build/eco.spef"} {
 }
 eco_read_bound $build/eco.spef {ss ff}
 eco_bound_report after
-flow::read_parasitics $build/eco.spef
+flow::read_parasitics [list $build/eco.spef]
 flow::report_port_skew

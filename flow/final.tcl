@@ -13,7 +13,7 @@ set results_written 1
 
 # ROUTED TIMING
 flow::extract_routed $build/final.def $build/final.spef
-flow::read_parasitics $build/final.spef
+flow::read_parasitics [list $build/final.spef]
 flow::report_port_skew
 
 # SCAN CHAINS

@@ -21,14 +21,19 @@ proc flow::extract_routed {def spef} {
         > $build/logs/${stage}_extract.log 2>@1
 }
 
-# The file serves every corner. A second file, where given, replaces the
-# early side alone. Input ports that nothing reads have no wire and are not
-# in the file, so their nets keep an estimate, without which the timer
+# Each entry is the argument list of one read_spef call. The port budgets
+# follow the clock arrivals, so the constraints are read again once the
+# parasitics are in, and the parasitics once more after them, as sign-off
+# reads them. Input ports that nothing reads have no wire and are not in
+# the files, so their nets keep an estimate, without which the timer
 # reports the design as unwired.
-proc flow::read_parasitics {spef {early_spef ""}} {
+proc flow::read_parasitics {reads} {
     estimate_parasitics -placement
-    read_spef $spef
-    if {$early_spef ne ""} {
-        read_spef -min $early_spef
+    foreach read $reads {
+        read_spef {*}$read
+    }
+    flow::read_constraints
+    foreach read $reads {
+        read_spef {*}$read
     }
 }

@@ -21,7 +21,7 @@ set results_written 1
 
 # ROUTED TIMING
 flow::extract_routed $build/final.def $build/final.spef
-flow::read_parasitics $build/final.spef
+flow::read_parasitics [list $build/final.spef]
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 cluster::report_clock_balance [cluster::tile_names] [cluster::sram_clock_pins]
 cluster::report_port_skew
