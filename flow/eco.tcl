@@ -70,18 +70,21 @@ eco_bound_report before
 report_checks -path_delay min -scenes ff -group_path_count 3 -format full_clock_expanded -digits 1
 
 # HOLD REPAIR AT THE ENDPOINTS THAT MISS
-# Only FF reads the bound while hold is repaired, since the slow corner
-# under the bound would ask for far more delay than the check judges. SS
-# keeps sign-off's parasitics, so that its setup and hold stay protected.
-# Every placed cell is locked, so that legalizing moves only the new hold
-# buffers and the cells that repair resized. Each round routes the changed
-# nets, extracts the layout again and times the bound anew.
+# Both corners read the bound while hold is repaired, so that no hold
+# buffer takes setup slack that the bound leaves at SS. Every placed cell is
+# locked, so that legalizing moves only the new hold buffers and the cells
+# that repair resized. Each round routes the changed nets, extracts the
+# layout again and times the bound anew, until no endpoint at FF is within
+# the guard of a miss. The margin and the guard cover the router's timing
+# of port budgets with both corners loaded, which differs from the check's
+# by a few tenths of a picosecond.
 set block_db [ord::get_db_block]
-set bound_hold_margin 1                  ;# ps, for what new wires take back
+set bound_hold_margin 2                  ;# ps
+set bound_hold_guard 0.5                 ;# ps
 set added 0
-for {set round 1} {$round <= 2} {incr round} {
-    eco_read_bound $spef ff
-    if {[eco_hold_misses 0] == 0} break
+for {set round 1} {$round <= 3} {incr round} {
+    eco_read_bound $spef {ss ff}
+    if {[eco_hold_misses $bound_hold_guard] == 0} break
     set before {}
     foreach inst [$block_db getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -131,6 +134,9 @@ for {set round 1} {$round <= 2} {incr round} {
     incr added $round_added
     puts "hold repair round $round under the bound: $round_added cells added, [dict size $touched] nets routed again"
     global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+    if {![dict size $touched]} {
+        break
+    }
     detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
     write_def $build/eco.def
     set spef $build/eco.spef
