@@ -36,3 +36,5 @@ release-1.1,twe_tile,signoff,56.6,0.0,3.8,0,0,4016.2,make signoff RELEASE=1 from
 release-1.1,twe_cluster,signoff,122.7,0.0,10.7,0,0,5163.4,make signoff RELEASE=1 from a clean clone at a51f7a3; SIGNOFF PASS under the release bars; crosstalk bound misses at both levels
 flat-skew-1,twe_tile,final,55.5,0.0,7.6,,0,3982.9,release-1.1 rebuild from the tree stage without the clock spacing rule; router's own timing; tile clock spread 22.5 ps at SS
 flat-skew-1,twe_tile,final,57.8,0.0,4.0,,0,3977.0,release-1.1 rebuild from the tree stage with the clock spacing rule off the entry gate outputs; router's own timing; tile clock spread 22.5 ps at SS
+record-1.2,twe_tile,signoff,53.5,0.0,10.2,0,0,3991.9,whole run with --record on the layouts of crosstalk-3 (commit a55eda6); SIGNOFF PASS
+record-1.2,twe_cluster,signoff,135.6,0.0,7.0,0,0,4285.4,whole run with --record on the layouts of crosstalk-3 (commit a55eda6); SIGNOFF PASS

@@ -7,20 +7,20 @@ twe_cluster,bench_two_tiles_end_ns,10196.2
 twe_cluster,bench_two_tiles_start_ns,7582.3
 twe_cluster,bench_workload_end_ns,10196.2
 twe_cluster,bench_workload_start_ns,7582.3
-twe_cluster,cell_area_um2,5163.39
+twe_cluster,cell_area_um2,4285.38
 twe_cluster,core_area_um2,113114
 twe_cluster,die_area_um2,113263
 twe_cluster,excepted_endpoints,1180
 twe_cluster,exceptions,18
-twe_cluster,hold_slack_ns,0.01068
+twe_cluster,hold_slack_ns,0.006966
 twe_cluster,max_delays_ns,12.776
 twe_cluster,period_ns,1.176
-twe_cluster,power_mw,125.367
-twe_cluster,setup_slack_ns,0.122671
-twe_cluster,synth_cells,15620
+twe_cluster,power_mw,125.688
+twe_cluster,setup_slack_ns,0.135577
+twe_cluster,synth_cells,15640
 twe_cluster,throughput_geval_per_s,6.8
 twe_cluster,timed_endpoints,35722
-twe_cluster,wire_length_um,566189
+twe_cluster,wire_length_um,542088
 twe_tile,bench_cycles,15388
 twe_tile,bench_evaluations_per_cycle,8
 twe_tile,bench_idle_end_ns,3662
@@ -29,15 +29,15 @@ twe_tile,bench_two_tiles_end_ns,10196.2
 twe_tile,bench_two_tiles_start_ns,7582.3
 twe_tile,bench_workload_end_ns,10196.2
 twe_tile,bench_workload_start_ns,7582.3
-twe_tile,cell_area_um2,4016.22
+twe_tile,cell_area_um2,3991.95
 twe_tile,core_area_um2,6115.99
 twe_tile,die_area_um2,6458.79
 twe_tile,excepted_endpoints,0
 twe_tile,exceptions,2
-twe_tile,hold_slack_ns,0.003806
+twe_tile,hold_slack_ns,0.010161
 twe_tile,period_ns,1.176
-twe_tile,power_mw,3.94564
-twe_tile,setup_slack_ns,0.056595
+twe_tile,power_mw,3.99374
+twe_tile,setup_slack_ns,0.053451
 twe_tile,synth_cells,17306
 twe_tile,timed_endpoints,21842
-twe_tile,wire_length_um,214232
+twe_tile,wire_length_um,224820
