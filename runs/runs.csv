@@ -38,3 +38,5 @@ flat-skew-1,twe_tile,final,55.5,0.0,7.6,,0,3982.9,release-1.1 rebuild from the t
 flat-skew-1,twe_tile,final,57.8,0.0,4.0,,0,3977.0,release-1.1 rebuild from the tree stage with the clock spacing rule off the entry gate outputs; router's own timing; tile clock spread 22.5 ps at SS
 record-1.2,twe_tile,signoff,53.5,0.0,10.2,0,0,3991.9,whole run with --record on the layouts of crosstalk-3 (commit a55eda6); SIGNOFF PASS
 record-1.2,twe_cluster,signoff,135.6,0.0,7.0,0,0,4285.4,whole run with --record on the layouts of crosstalk-3 (commit a55eda6); SIGNOFF PASS
+crosstalk-3,twe_tile,crosstalk bound,7.6,,2.0,,,3991.9,extraction as sign-off's; hold margin 5 ps; upper clock nets at four times the spacing; threshold voltage ECO of 806 cells and hold repair under the bound of 313 cells; bound on the sign-off SPEF of record-1.2; PASS
+crosstalk-3,twe_cluster,crosstalk bound,8.1,,2.0,,,4285.4,extraction as sign-off's; hold margin 5 ps; upper clock nets at four times the spacing; threshold voltage ECO of 34 cells and hold repair under the bound of 253 cells; bound on the sign-off SPEF of record-1.2; PASS
