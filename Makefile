@@ -297,6 +297,26 @@ clock_coupling:
 clock_coupling_faults:
 	$(COUPLING_INPUTS) tests/cases/clock_coupling_foreign.sh $(COUPLING_SPEF) $(COUPLING_OUT)/foreign
 
+# CLOCK DETOURS
+# Clock nets whose routed wire runs far beyond the box of their pins, worst
+# first, from the final layout. The bad input is the tree stage's layout,
+# whose clock nets have no wire yet, which the report must refuse.
+DETOUR_RUN = DETOUR_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
+    openroad -no_init -no_splash -exit -threads 1 scripts/clock_detours.tcl
+.PHONY: clock_detours clock_detours_faults
+
+clock_detours:
+	@mkdir -p $(BUILD)/reports
+	DETOUR_DEF=$(BUILD)/final.def $(DETOUR_RUN) > $(BUILD)/reports/clock_detours.log 2>&1 \
+	    || { tail -3 $(BUILD)/reports/clock_detours.log; exit 1; }
+	@grep -v '^\[' $(BUILD)/reports/clock_detours.log
+
+clock_detours_faults:
+	@mkdir -p $(BUILD)/reports
+	if DETOUR_DEF=$(BUILD)/cts.def $(DETOUR_RUN) > $(BUILD)/reports/clock_detours_fault.log 2>&1; then \
+	    echo "clock detours passed a layout without clock wires"; exit 1; fi
+	@grep '^clock detours: FAIL' $(BUILD)/reports/clock_detours_fault.log
+
 # IR DROP MAPS
 # Static drop of one level's sign-off run on VDD and VSS, drawn over the
 # outline into doc/images. IR_NAME names the run in the captions and the file
