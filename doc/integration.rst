@@ -157,15 +157,16 @@ Crosstalk is not part of sign-off, and the router's cures against it are
 off at the top. We time both levels under a bound instead (``make
 check_crosstalk``), with every coupling capacitor of the sign-off SPEF
 counted twice on late paths and not at all on early ones. This is a bound
-on delay, not a noise sign-off, and glitches are not analysed. On the
-release 1.1 layouts the bound still misses at both levels (run
-crosstalk-2): setup -29.7 ps at the tile and -22.3 ps at the top, hold
--17.6 and -64.8 ps (-29.5 ps between registers), against -80.4, -49.5,
--15.5 and -84.3 ps on the release-1.0 layouts (run crosstalk-1). Clock nets
-now keep twice the spacing, and a threshold voltage ECO speeds the paths
-that miss setup under the bound. The hold misses come mostly from the
-coupling left on the clock trees, which the bound counts twice on the late
-branch and not at all on the early one. The timing models and the SPEF carry no
+on delay, not a noise sign-off, and glitches are not analysed. In run
+release-1.2 both levels meet it in both modes: setup +7.6 ps at the tile
+and +8.1 ps at the top, hold +2.0 ps at both (run crosstalk-3). The
+layouts reach that with clock nets at twice the spacing and the upper
+clock nets at four times, a threshold voltage ECO on the paths that miss
+setup under the bound and hold buffers at the endpoints that miss hold
+under it. Port paths get no common-path credit under the bound, between
+the reference register of their port delay and the capturing register, so
+a chip that times the cluster's ports against its own registers can find
+them tighter or looser than here. The timing models and the SPEF carry no
 crosstalk either, so a chip that needs noise or crosstalk sign-off must run
 it on the hand-off folders with its own analysis.
 

@@ -302,3 +302,27 @@ What was run and what was not
   check_faults_flat_ports`` on the rebuild's sign-off runs and hand-off SDC
   (``CHECK fault.twe_cluster.flat_ports_SS: PASS rejected``), not within
   the whole ``make check_faults``.
+
+Release 1.2 layouts
+-------------------
+
+The tiles of release 1.2 were built with the upper clock nets at four times
+the spacing (run record clock-coupling-1) and the other changes of run
+crosstalk-3, not with the fix proposed above. ``make clock_detours`` on the
+release 1.1 tile lists ``_05322_`` first, at 2.87 times its pin box, and on
+the release 1.2 tile no three-pin clock net above 1.84 times its box. The
+router's own timing of the release 1.2 tile puts its registers between
+225.5 and 245.7 ps at SS, a spread of 20.2 ps. In run release-1.2 the flat
+check gives:
+
+=====================  ===========  ===========
+figure                 release-1.1  release-1.2
+=====================  ===========  ===========
+flat skew, SS          63.7 ps      24.6 ps
+flat skew, FF          52.1 ps      21.8 ps
+=====================  ===========  ===========
+
+The rule that caused the detour is still on those nets, and no change
+keeps the global router from such a detour. A detour of that kind now
+shows in ``make clock_detours`` and in the flat skew, but neither fails a
+layout on it.
