@@ -105,8 +105,9 @@ LAYOUT_SETTINGS = $(FLOW_PLATFORM) $(FLOW_CELL_LEFS) $(FLOW_LIBS) $(FLOW_DONT_US
 
 include tools/tools.mk
 include scripts/checks.mk
+include eco/eco1/eco.mk
 
-.PHONY: signoff handoff ci_flow ci_bench_twe_tile ci_bench_twe_cluster synth $(STAGES) place route gds views equiv early signoff_level tools_present quick_signoff check_floorplan check_floorplan_faults image image_routed ci clean FORCE
+.PHONY: signoff handoff ci_flow ci_bench_twe_tile ci_bench_twe_cluster ci_bench_eco synth $(STAGES) place route gds views equiv early signoff_level tools_present quick_signoff check_floorplan check_floorplan_faults image image_routed ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -207,6 +208,7 @@ equiv: $(BUILD)/$(EQ_STAGE).odb
 # SIGN-OFF
 # A level that is not placed yet is judged early on its synthesized netlist.
 SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
+SIGNOFF_DIR ?= build/signoff/$(LEVEL)
 EARLY_twe_tile = placed
 EARLY_twe_cluster = synth
 EARLY_INPUT = $(if $(filter synth,$(EARLY_$(LEVEL))),$(BUILD)/synth.v,$(BUILD)/$(EARLY_$(LEVEL)).def)
@@ -219,10 +221,10 @@ early: $(EARLY_$(LEVEL))
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release)
 
 signoff_level: $(BUILD)/final.gds
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(LEVEL)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 
 quick_signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/$(LEVEL).quick
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR).quick
 
 # FLOORPLAN CHECK
 # The check reads the placed layout by default, and FLOORPLAN_STAGE=final the
@@ -282,7 +284,7 @@ image_routed: $(BUILD)/final.odb
 # the level's last whole sign-off run. The bad input is a copy of that SPEF
 # that names a net of another layout, which the report must refuse.
 COUPLING_OUT = $(BUILD)/reports/clock_coupling
-COUPLING_SPEF = build/signoff/$(LEVEL)/parasitics/SS.spef
+COUPLING_SPEF = $(SIGNOFF_DIR)/parasitics/SS.spef
 COUPLING_INPUTS = COUPLING_DEF=$(BUILD)/final.def COUPLING_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
     COUPLING_LIBS='$(SS_LIBS) $(MACRO_LIBS)' COUPLING_PORTS='$(CLOCKS_$(LEVEL))'
 .PHONY: clock_coupling clock_coupling_faults
@@ -321,9 +323,9 @@ clock_detours_faults:
 # Static drop of one level's sign-off run on VDD and VSS, drawn over the
 # outline into doc/images. IR_NAME names the run in the captions and the file
 # names. Matplotlib comes from a virtual environment under build/.
-IR_RUN ?= build/signoff/$(LEVEL)
+IR_RUN ?= $(SIGNOFF_DIR)
 IR_NAME ?=
-IR_BUMPS ?= $(wildcard build/$(LEVEL)/bumps.csv)
+IR_BUMPS ?= $(wildcard $(BUILD)/bumps.csv)
 IR_VENV ?= build/venv
 IR_PYTHON = $(IR_VENV)/bin/python
 .PHONY: ir_maps
@@ -412,7 +414,7 @@ xcheck:
 # The views handed to chip integration, from the last routed layout and the
 # parasitics of the level's whole sign-off run. The platform's extraction
 # rules have a single corner, so one SPEF serves SS, TT and FF.
-HANDOFF = build/handoff/$(LEVEL)
+HANDOFF ?= build/handoff/$(LEVEL)
 HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(BUILD)/handoff_sdc/$(LEVEL)_$(mode).sdc)
 
 handoff: $(BUILD)/final.gds $(VIEWS) $(HANDOFF_SDC)
@@ -420,8 +422,8 @@ handoff: $(BUILD)/final.gds $(VIEWS) $(HANDOFF_SDC)
 	mkdir -p $(HANDOFF)
 	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/$(LEVEL).scandef $(VIEWS) $(HANDOFF)/
 	cp $(HANDOFF_SDC) $(HANDOFF)/
-	cmp -s build/signoff/$(LEVEL)/parasitics/SS.spef build/signoff/$(LEVEL)/parasitics/FF.spef
-	cp build/signoff/$(LEVEL)/parasitics/SS.spef $(HANDOFF)/$(LEVEL).spef
+	cmp -s $(SIGNOFF_DIR)/parasitics/SS.spef $(SIGNOFF_DIR)/parasitics/FF.spef
+	cp $(SIGNOFF_DIR)/parasitics/SS.spef $(HANDOFF)/$(LEVEL).spef
 
 # HAND-OFF SDC
 # The project SDCs set their port delays through the sign-off command's
@@ -432,7 +434,7 @@ handoff: $(BUILD)/final.gds $(VIEWS) $(HANDOFF_SDC)
 resolve_libs = $($(1)_LIBS) \
     $(foreach macro,$(MACROS_$(LEVEL)),$(LIB_DIR)/$(macro).lib) \
     $(foreach block,$(BLACKBOX_$(LEVEL)),build/$(block)/$(block)_$(subst S,s,$(subst F,f,$(1))).lib)
-RESOLVE_SPEF = $(foreach corner,SS FF,build/signoff/$(LEVEL)/parasitics/$(corner).spef)
+RESOLVE_SPEF = $(foreach corner,SS FF,$(SIGNOFF_DIR)/parasitics/$(corner).spef)
 
 $(BUILD)/handoff_sdc/$(LEVEL)_%.sdc: constraints/$(LEVEL)_%.sdc scripts/resolve_sdc.tcl $(BUILD)/final.odb $(RESOLVE_SPEF) \
     $(VIEWS_$(LEVEL))
@@ -440,7 +442,7 @@ $(BUILD)/handoff_sdc/$(LEVEL)_%.sdc: constraints/$(LEVEL)_%.sdc scripts/resolve_
 	RESOLVE_LEVEL=$(LEVEL) RESOLVE_SDC=$< RESOLVE_OUTPUT=$@ RESOLVE_DEF=$(BUILD)/final.def \
 	    RESOLVE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
 	    RESOLVE_LIBS_SS='$(call resolve_libs,SS)' RESOLVE_LIBS_FF='$(call resolve_libs,FF)' \
-	    RESOLVE_SPEF_SS=build/signoff/$(LEVEL)/parasitics/SS.spef RESOLVE_SPEF_FF=build/signoff/$(LEVEL)/parasitics/FF.spef \
+	    RESOLVE_SPEF_SS=$(SIGNOFF_DIR)/parasitics/SS.spef RESOLVE_SPEF_FF=$(SIGNOFF_DIR)/parasitics/FF.spef \
 	    openroad -no_init -no_splash -exit -threads $(THREADS) scripts/resolve_sdc.tcl > $@.log 2>&1 \
 	    || { grep -v '^\[' $@.log | tail -20; exit 1; }
 	@grep '^REFERENCE\|^written' $@.log
@@ -455,12 +457,19 @@ build:
 CI_LEVELS := twe_tile twe_cluster
 
 ci: tools_present
-	$(MAKE) -j3 $(foreach level,$(CI_LEVELS),ci_bench_$(level)) ci_flow
+	$(MAKE) eco_sources
+	$(MAKE) -j4 $(foreach level,$(CI_LEVELS),ci_bench_$(level)) ci_bench_eco ci_flow
 
 $(foreach level,$(CI_LEVELS),ci_bench_$(level)): ci_bench_%: | build
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/$*.ci \
 	    > build/signoff_$*.ci.log 2>&1 || { tail -40 build/signoff_$*.ci.log; exit 1; }
 	tail -8 build/signoff_$*.ci.log
+
+# ECO 1's bench runs on the patched copy of the sources.
+ci_bench_eco: | build
+	signoff run signoff/twe_cluster_eco1.toml --only lock,design,bench --out build/signoff/twe_cluster_eco1.ci \
+	    > build/signoff_twe_cluster_eco1.ci.log 2>&1 || { tail -40 build/signoff_twe_cluster_eco1.ci.log; exit 1; }
+	tail -6 build/signoff_twe_cluster_eco1.ci.log
 
 ci_flow:
 	$(MAKE) place LEVEL=twe_tile

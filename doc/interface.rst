@@ -294,8 +294,8 @@ bits       field
 
 Refusal reasons: 1 the cluster is busy, 2 unknown opcode, 3 the first half of
 a delay word is missing. While the cluster is busy (STATUS bit 1), IWRITE,
-DWRLO, DWRHI, TWRITE, RWRITE (except to NBR_CTRL), a TREAD of a
-state entry, and START are refused. RREAD and a TREAD of a tile register are
+DWRLO, DWRHI, TWRITE, RWRITE (except to NBR_CTRL, and from revision 1 on
+to HAZARD_COUNT and PERF), a TREAD of a state entry, and START are refused. RREAD and a TREAD of a tile register are
 done at any time. STOP is always done.
 
 A hazard beat carries 0x82 at 127:120 and the record at 63:0. Hazard beats and
@@ -307,7 +307,8 @@ Cluster registers
 ==========  ============  ======  ===========================================
 address     name          access  meaning
 ==========  ============  ======  ===========================================
-0x00        CONFIG        RO      7:0 BANK_DEPTH, 11:8 number of tiles (8)
+0x00        CONFIG        RO      7:0 BANK_DEPTH, 11:8 number of tiles (8),
+                                  15:12 design revision (see Revisions)
 0x01        STATUS        RO      0 run command set, 1 busy, 2 stopped by
                                   neighbour, 3 hazard stall, 4 BIST running,
                                   5 BIST done, 6 BIST failed,
@@ -325,12 +326,15 @@ address     name          access  meaning
                                   (0 to 7 instruction SRAMs by tile, 8 to
                                   15 delay SRAMs by tile, 16 and 17 the
                                   logs), 15:8 its address
-0x0C        HAZARD_COUNT  RO      31:0 records written to the logs
-0x0D        PERF          RO      31:0 eval slots issued, summed over the
+0x0C        HAZARD_COUNT  RC      31:0 records written to the logs
+0x0D        PERF          RC      31:0 eval slots issued, summed over the
                                   tiles; 63:32 cycles in which the run
-                                  command was set. Both wrap, and clear only
-                                  on core reset.
+                                  command was set. Both wrap.
 ==========  ============  ======  ===========================================
+
+RC: read-only, and from revision 1 on a write clears the counts (see Counter
+clears). In revision 0 the counts clear only on core reset, and a write to
+either register is ignored like a write to any other read-only register.
 
 Register reads return 32 bits in data 31:0, except PERF, which returns 64.
 
@@ -347,6 +351,49 @@ zero with the core reset.
 BIST_CTRL reads zero. A TWRITE response carries zero data. A DWRHI refused
 because the cluster is busy still releases the held half; a refused DWRLO
 leaves the held half as it was.
+
+Counter clears
+--------------
+
+From revision 1 on (CONFIG bits 15:12 = 1):
+
+* A register write (RWRITE) to PERF clears both of its counts, the eval slots
+  issued and the cycles with the run command set. A register write to
+  HAZARD_COUNT clears the hazard count. The write data are ignored, and the
+  write is answered done, as any other register write. Neither write changes
+  the other register's counts. Like a write to NBR_CTRL, these writes are
+  done at any time, also while the cluster is busy, so a host can clear the
+  counts in the middle of a run.
+* The cycle of the clear is the ``clk`` cycle in which the cluster executes
+  the write, the same cycle in which a write to a RW register takes effect.
+  After a clear, a count holds exactly the events of the cycles after that
+  cycle: eval slots issued, cycles with the run command set, and records
+  written to a log. Events in the cycle of the clear itself are dropped.
+* Each count is kept in two 16-bit halves, and a carry from the lower half
+  reaches the upper half one cycle later; a read adds a carry still in
+  flight. A carry that is in flight in the cycle of the clear is dropped with
+  the rest, so it never reaches the cleared count.
+* A read executed in the first cycle after the clear returns zero for the
+  cleared counts, since no later event has been counted yet; a read executed
+  n cycles after it returns the events of the n - 1 cycles between.
+* A core reset still clears all three counts. A host reset keeps them, as it
+  keeps the other registers.
+
+Revisions
+---------
+
+CONFIG bits 15:12 give the design's revision, so that host software can tell
+whether the counter clears are there.
+
+========  ==================  ===========================================
+revision  release             change
+========  ==================  ===========================================
+0         up to release 1.2   no counter clears: writes to HAZARD_COUNT
+                              and PERF are ignored, and refused while busy
+1         ECO 1 (release 1.3) counter clears (Counter clears), and writes
+                              to HAZARD_COUNT and PERF done while busy;
+                              nothing else changes
+========  ==================  ===========================================
 
 Run control
 -----------

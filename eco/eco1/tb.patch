@@ -1,0 +1,438 @@
+diff -ruN a/tb/twe_model_pkg.sv b/tb/twe_model_pkg.sv
+--- a/tb/twe_model_pkg.sv
++++ b/tb/twe_model_pkg.sv
+@@ -8,6 +8,7 @@
+     typedef bit [127:0] beat_t;
+ 
+     localparam int STATE_DEPTH = BANK_DEPTH;
++    localparam int REVISION = 1;                // counter clears from ECO 1 on
+ 
+     // NET FIELDS
+     function automatic bit [1:0] net_value(net_t n);
+@@ -187,6 +188,7 @@
+         bit         nbr_ctrl;
+         bit [31:0]  hazard_count;
+         bit [31:0]  perf_evals;
++        longint     records_written;    // records written to the logs since the core reset, cleared by nothing else
+         bit         run;
+ 
+         // Decoder
+@@ -244,6 +246,7 @@
+             nbr_ctrl = 1'b0;
+             hazard_count = '0;
+             perf_evals = '0;
++            records_written = 0;
+             run = 1'b0;
+             held_valid = 1'b0;
+             issued = 0;
+@@ -321,7 +324,7 @@
+         function bit refused_while_busy(bit [7:0] opcode, bit [8:0] cfg_address, bit [7:0] address);
+             case (opcode)
+                 OP_IWRITE, OP_DWRLO, OP_DWRHI, OP_TWRITE, OP_START: return 1'b1;
+-                OP_RWRITE: return address != R_NBR_CTRL;
++                OP_RWRITE: return address != R_NBR_CTRL && address != R_HAZARD_COUNT && address != R_PERF;
+                 OP_TREAD: return cfg_address < 9'h100;
+                 default: return 1'b0;
+             endcase
+@@ -371,6 +374,8 @@
+                 R_PASS_COUNT: pass_count = data[15:0];
+                 R_NEXT_SLOT: next_slot = data[7:0];
+                 R_NBR_CTRL: nbr_ctrl = data[0];
++                R_HAZARD_COUNT: hazard_count = '0;
++                R_PERF: perf_evals = '0;
+                 default: ;
+             endcase
+         endfunction
+@@ -378,7 +383,7 @@
+         // STATUS, BIST_RESULT and PERF's cycle count depend on timing; the testbench masks them.
+         function bit [63:0] register_read(bit [7:0] address);
+             case (address)
+-                R_CONFIG: return 64'({4'd8, 8'(STATE_DEPTH)});
++                R_CONFIG: return 64'({4'(REVISION), 4'd8, 8'(STATE_DEPTH)});
+                 R_START_SLOT: return 64'(start_slot);
+                 R_END_SLOT: return 64'(end_slot);
+                 R_RUN_MASK: return 64'(run_mask);
+@@ -428,6 +433,7 @@
+                     if (kind != 0) begin
+                         records.push_back(make_record(pass_count, 3'(t), slot, instr[t][24:19], kind, result[t]));
+                         hazard_count++;
++                        records_written++;
+                     end
+                 end
+             end
+diff -ruN a/tb/twe_tb_clear_runs.svh b/tb/twe_tb_clear_runs.svh
+--- a/tb/twe_tb_clear_runs.svh
++++ b/tb/twe_tb_clear_runs.svh
+@@ -0,0 +1,333 @@
++// Counter clears of revision 1, included in the testbench class.
++
++    // COUNTER CLEARS
++    task automatic run_counter_clears();
++        initial_reset();
++        check_revision();
++        idle_clears();
++        make_clear_program();
++        load_program(program_under_test);
++        perf_clears_under_hazards();
++        hazard_clears_under_issue();
++        host_reset_keeps_counts();
++        hazard_edges(1'b0);
++        steady_clears();
++        perf_carry();
++        core_reset_clears();
++    endtask
++
++    task automatic check_revision();
++        bit [63:0] config_word;
++        read_register(R_CONFIG, config_word);
++        if (config_word[15:12] != 4'd1)
++            fail($sformatf("CONFIG %h gives revision %0d, the counter clears need revision 1", config_word[15:0], config_word[15:12]));
++    endtask
++
++    // PROGRAM
++    // Every tile evaluates each of slots 0 to 15 from nets loaded in bank 1, so a free
++    // run issues exactly eight evaluations a cycle. Only slot 0 checks capture. Its
++    // window [1000, 1010] holds capture edge 0 while hazards are on, one record a tile
++    // a pass.
++    task automatic make_clear_program();
++        int pin_delay [4] = '{1, 3, 2, 4};
++        int none [4] = '{0, 0, 0, 0};
++        bit [15:0] truth [4] = '{16'h8888, 16'h6666, 16'hFEFE, 16'h1717};
++        directed_program(0, 15);
++        for (int t = 0; t < 8; t++) begin
++            program_under_test.set_net(t, 1, 0, make_net(V_ONE, 11'd1000, 11'd1010));
++            program_under_test.set_net(t, 1, 1, make_net(V_ZERO, 11'(20 + t), 11'(60 + t)));
++            program_under_test.set_net(t, 1, 2, make_net(V_ONE, 11'(100 + 3 * t), 11'(140 + t)));
++            program_under_test.set_net(t, 1, 3, make_net(V_X, 11'(200 + t), 11'(230 + t)));
++            program_under_test.edges[t][0] = 11'd1005;
++            program_under_test.instr[t][0] = gate(16'hAAAA, 1, 64, 64, 64, 64, 1'b1, 1'b0);
++            program_under_test.delay[t][0] = uniform_delay(none);
++            for (int s = 1; s < 16; s++) begin
++                program_under_test.instr[t][s] = gate(truth[s % 4], 1 + s, 64 + (s + t) % 4, 64 + (s + t + 1) % 4,
++                                                      64 + (s + 2) % 4, 64 + (t + 3) % 4, 1'b0, 1'b0);
++                program_under_test.delay[t][s] = uniform_delay(pin_delay);
++            end
++        end
++    endtask
++
++    // Capture edge 0 inside slot 0's window, or beyond every window
++    task automatic hazard_edges(bit on);
++        for (int t = 0; t < 8; t++)
++            void'(post_model(OP_TWRITE, t, TA_CAPTURE_EDGE0, on ? 64'd1005 : 64'd2047));
++        wait_all();
++    endtask
++
++    // POSITIONS AND COUNTS
++    // Slots issued since pass 0 slot 0, read while nothing issues
++    task automatic read_issued(output longint issued);
++        bit [63:0] pass, slot;
++        read_register(R_PASS_COUNT, pass);
++        read_register(R_NEXT_SLOT, slot);
++        issued = longint'(pass[15:0]) * 16 + longint'(slot[7:0]);
++    endtask
++
++    task automatic hold_issue();
++        @(posedge vif.clk);
++        vif.nbr_stop_req_in <= 1'b1;
++        wait_ack(1'b1, 300);
++    endtask
++
++    task automatic release_issue();
++        @(posedge vif.clk);
++        vif.nbr_stop_req_in <= 1'b0;
++        wait_ack(1'b0, 60);
++    endtask
++
++    // Brings the model to the position where the neighbour holds the cluster
++    task automatic sync_held();
++        sync_position();
++        model.run = 1'b1;
++    endtask
++
++    // The model cannot place a clear that lands among issuing slots. Once a test has
++    // checked the counts, the model takes them over.
++    task automatic adopt_counts();
++        bit [63:0] hazards, perf;
++        read_register(R_HAZARD_COUNT, hazards);
++        read_register(R_PERF, perf);
++        model.hazard_count = hazards[31:0];
++        model.perf_evals = perf[31:0];
++    endtask
++
++    // IDLE CLEARS
++    // With the run command clear no event is counted, so both counts read zero after a
++    // clear, whatever the write data.
++    task automatic idle_clears();
++        bit [63:0] perf, hazards;
++        void'(post_model(OP_RWRITE, 0, R_PERF, 64'hFFFF_FFFF));
++        void'(post_model(OP_RWRITE, 0, R_HAZARD_COUNT, 64'h0001_0001));
++        wait_all();
++        read_register(R_PERF, perf);
++        read_register(R_HAZARD_COUNT, hazards);
++        if (perf != 0 || hazards != 0)
++            fail($sformatf("PERF %h and HAZARD_COUNT %h after clears on an idle cluster", perf, hazards));
++    endtask
++
++    // PERF CLEARS WHILE HAZARDS ARE COUNTED
++    // Records are written to the logs in half of the cycles, so most PERF clears meet one.
++    // HAZARD_COUNT is never cleared here and must match the model at the end. The last
++    // clear is done while the neighbour holds issue, so the eval count is exact too.
++    task automatic perf_clears_under_hazards();
++        configure(0, 15, 0, 0, 24, 8'hFF);
++        start_run();
++        for (int n = 0; n < 4; n++) begin
++            repeat (between(9, 31)) @(posedge vif.clk);
++            void'(post_model(OP_RWRITE, 0, R_PERF, 64'(n), 1'b1));
++        end
++        wait_all();
++        hold_issue();
++        sync_held();
++        void'(post_model(OP_RWRITE, 0, R_PERF, 64'h0, 1'b1));
++        wait_all();
++        release_issue();
++        finish_and_compare(1'b0, 0, 1'b0);
++        clear_records();
++    endtask
++
++    // HAZARD_COUNT CLEARS WHILE SLOTS ISSUE
++    // PERF is never cleared here and must match the model at the end. After the last
++    // clear, HAZARD_COUNT holds at least the records of the slots issued after a hold that
++    // follows it, and at most the records of the run.
++    task automatic hazard_clears_under_issue();
++        longint run_start_records, hold_records;
++        bit [63:0] hazards;
++        configure(0, 15, 0, 0, 24, 8'hFF);
++        run_start_records = model.records_written;
++        start_run();
++        for (int n = 0; n < 3; n++) begin
++            repeat (between(9, 31)) @(posedge vif.clk);
++            void'(post_model(OP_RWRITE, 0, R_HAZARD_COUNT, 64'(n), 1'b1));
++        end
++        wait_all();
++        hold_issue();
++        sync_held();
++        hold_records = model.records_written;
++        release_issue();
++        wait_idle();
++        sync_position();
++        check_records();
++        read_register(R_HAZARD_COUNT, hazards);
++        if (longint'(hazards[31:0]) < model.records_written - hold_records
++                || longint'(hazards[31:0]) > model.records_written - run_start_records)
++            fail($sformatf("HAZARD_COUNT %0d after a clear in a run of %0d records, %0d of them after the clear",
++                           hazards[31:0], model.records_written - run_start_records, model.records_written - hold_records));
++        model.hazard_count = hazards[31:0];
++        check_registers();
++        check_counts();
++        clear_records();
++    endtask
++
++    // HOST RESET IN MID-COUNT
++    // The counts run on through the host reset and match the model when the run ends.
++    task automatic host_reset_keeps_counts();
++        int first_id;
++        bit [63:0] value;
++        longint keep_from;
++        configure(0, 15, 0, 0, 40, 8'hFF);
++        start_run();
++        repeat (120) @(posedge vif.clk);
++        reset_pulse(1'b0, 1'b1, 8, make_request(OP_RREAD, 0, R_CONFIG, 0, 0), 1'b1, first_id);
++        read_register(R_PASS_COUNT, value);
++        keep_from = longint'(value[15:0] + 1) * 256;
++        finish_and_compare(1'b1, keep_from, 1'b0);
++        clear_records();
++    endtask
++
++    // CLEARS IN A STEADY RUN
++    // Every tile issues each cycle, so after a PERF clear the eval count is exactly eight
++    // times the run-cycle count, and the run-cycle count is at most the cycles elapsed
++    // since the clear was sent. The reads follow the clear back to back.
++    task automatic steady_clears();
++        int ids [4];
++        beat_t response;
++        bit [63:0] previous, later;
++        longint sent;
++        configure(0, 15, 0, 0, 0, 8'hFF);
++        start_run();
++        repeat (60) @(posedge vif.clk);
++        sent = core_cycles;
++        void'(post_model(OP_RWRITE, 0, R_PERF, 64'h0, 1'b1));
++        for (int n = 0; n < 4; n++)
++            ids[n] = post_raw(OP_RREAD, 0, R_PERF, 64'h0);
++        for (int n = 0; n < 4; n++) begin
++            bit [63:0] perf;
++            wait_response(ids[n], response);
++            perf = response[63:0];
++            if (n == 0)
++                $display("BENCH NOTE first PERF read after a clear in a steady run: %0d cycles, %0d evaluations",
++                         perf[63:32], perf[31:0]);
++            if (longint'(perf[31:0]) != 8 * longint'(perf[63:32]))
++                fail($sformatf("PERF read %0d after a clear in a steady run: %0d evaluations in %0d cycles",
++                               n, perf[31:0], perf[63:32]));
++            if (longint'(perf[63:32]) > core_cycles - sent)
++                fail($sformatf("PERF read %0d counts %0d cycles, %0d cycles after the clear was sent",
++                               n, perf[63:32], core_cycles - sent));
++            if (n > 0 && perf[63:32] <= previous[63:32])
++                fail($sformatf("PERF read %0d counts %0d cycles, no more than the read before it", n, perf[63:32]));
++            previous = perf;
++        end
++
++        // Held by the neighbour, the run command stays set and nothing issues
++        hold_issue();
++        sent = core_cycles;
++        void'(post_model(OP_RWRITE, 0, R_PERF, 64'h0, 1'b1));
++        ids[0] = post_raw(OP_RREAD, 0, R_PERF, 64'h0);
++        wait_response(ids[0], response);
++        previous = response[63:0];
++        repeat (40) @(posedge vif.clk);
++        read_register(R_PERF, later);
++        if (previous[31:0] != 0 || later[31:0] != 0)
++            fail($sformatf("PERF counts %0d and %0d evaluations after a clear while the neighbour holds issue",
++                           previous[31:0], later[31:0]));
++        if (later[63:32] < previous[63:32] + 40 || longint'(later[63:32]) > core_cycles - sent)
++            fail($sformatf("PERF counts %0d and then %0d run cycles while held, %0d cycles after the clear was sent",
++                           previous[63:32], later[63:32], core_cycles - sent));
++        wait_all();
++        release_issue();
++    endtask
++
++    // CARRY BETWEEN THE HALVES
++    // The eval count rises by eight a slot, and its low half carries into the upper half
++    // in the slot that takes it past 0xFFF8. The clock phases repeat every 200 clk
++    // cycles, so a clear sent a fixed number of cycles after the neighbour releases issue
++    // at the same phase lands in the same slot. A first clear measures that slot while the
++    // count climbs to near the carry, and a second one is placed in the cycle after the
++    // carrying slot, while the carry is in flight. The slot of each clear follows from the
++    // slots issued and the evaluations counted after it.
++    task automatic release_and_clear(int lead);
++        do
++            @(posedge vif.clk);
++        while (core_cycles % 200 != 0);
++        vif.nbr_stop_req_in <= 1'b0;
++        repeat (lead) @(posedge vif.clk);
++        void'(post_model(OP_RWRITE, 0, R_PERF, 64'h0, 1'b1));
++    endtask
++
++    task automatic perf_carry();
++        int lead_first = 8;
++        longint held, climbed, after, finished, landed_first, landed, steps;
++        bit [63:0] perf;
++
++        hold_issue();
++        wait_all();
++        read_issued(held);
++        release_and_clear(lead_first);
++        repeat (8192 - 150) @(posedge vif.clk);
++        hold_issue();
++        wait_all();
++        read_issued(climbed);
++        read_register(R_PERF, perf);
++        landed_first = climbed - held - longint'(perf[31:0] / 8);
++        steps = (65536 - longint'(perf[31:0])) / 8;
++        if (perf[2:0] != 0 || landed_first < 1 || steps < 20 || steps > 400)
++            fail($sformatf("PERF %0d with the first clear in slot %0d of %0d since the release: no carry can be placed",
++                           perf[31:0], landed_first, climbed - held));
++
++        release_and_clear(lead_first + int'(steps + 1 - landed_first));
++        repeat (int'(steps) + 100) @(posedge vif.clk);
++        hold_issue();
++        wait_all();
++        read_issued(after);
++        read_register(R_PERF, perf);
++        if (perf[31:0] >= 65536)
++            fail($sformatf("PERF counts %0d evaluations after a clear in the carry cycle: the carry reached the cleared count",
++                           perf[31:0]));
++        landed = after - climbed - longint'(perf[31:0] / 8);
++        if (landed != steps + 1 || perf[2:0] != 0)
++            fail($sformatf("PERF counts %0d evaluations after the clear meant for the carry cycle (slot %0d since the release), %0d slots issued",
++                           perf[31:0], steps + 1, after - climbed));
++        $display("BENCH NOTE PERF cleared in the cycle after slot %0d took the eval count from %0d past 0xFFFF",
++                 steps, 65536 - 8 * steps);
++
++        release_issue();
++        stop_run();
++        wait_idle();
++        sync_position();
++        read_issued(finished);
++        read_register(R_PERF, perf);
++        if (longint'(perf[31:0]) != 8 * (finished - climbed - steps - 1))
++            fail($sformatf("PERF counts %0d evaluations at the end, %0d slots issued after the clear",
++                           perf[31:0], finished - climbed - steps - 1));
++        adopt_counts();
++        check_registers();
++    endtask
++
++    // CORE RESETS
++    // A core reset in mid-count clears both registers. A clear as the first request after
++    // a core reset is done, and the counts then follow the next run exactly.
++    task automatic core_reset_clears();
++        int first_id;
++        bit [63:0] perf, hazards;
++        hazard_edges(1'b1);
++        configure(0, 15, 0, 0, 0, 8'hFF);
++        start_run();
++        repeat (150) @(posedge vif.clk);
++        read_register(R_PERF, perf);
++        read_register(R_HAZARD_COUNT, hazards);
++        if (perf[31:0] == 0 || hazards[31:0] == 0)
++            fail($sformatf("PERF %h and HAZARD_COUNT %h before the core reset: nothing counted", perf, hazards));
++        reset_pulse(1'b1, 1'b0, 8, make_request(OP_RREAD, 0, R_PERF, 0, 0), 1'b1, first_id);
++        void'(post_model(OP_RREAD, 0, R_HAZARD_COUNT, 64'h0));
++        wait_all();
++        count_from_here();
++
++        for (int address = 0; address < 2; address++) begin
++            load_state(program_under_test);
++            configure(0, 15, 0, 0, 0, 8'hFF);
++            start_run();
++            repeat (150) @(posedge vif.clk);
++            reset_pulse(1'b1, 1'b0, 8, make_request(OP_RWRITE, 0, address ? R_HAZARD_COUNT : R_PERF, 0, 64'hFFFF), 1'b1, first_id);
++            wait_all();
++            check_registers();
++            count_from_here();
++        end
++        load_state(program_under_test);
++        configure(0, 15, 0, 0, 3, 8'hFF);
++        start_run();
++        finish_and_compare(1'b0, 0, 1'b0);
++        clear_records();
++    endtask
+diff -ruN a/tb/twe_testbench_pkg.sv b/tb/twe_testbench_pkg.sv
+--- a/tb/twe_testbench_pkg.sv
++++ b/tb/twe_testbench_pkg.sv
+@@ -455,7 +455,7 @@
+         clear_counts();
+         model.clear_counts();
+         hazard_beats = 0;
+-        hazard_count_base = model.hazard_count;
++        hazard_count_base = model.records_written;
+         sram_counting = 1'b1;
+     endtask
+ 
+@@ -485,8 +485,8 @@
+         end
+         log_reads = sram_reads[KIND_LOG][0] + sram_reads[KIND_LOG][1];
+         log_writes = sram_writes[KIND_LOG][0] + sram_writes[KIND_LOG][1];
+-        if (log_writes != longint'(model.hazard_count) - hazard_count_base)
+-            fail($sformatf("logs: %0d write cycles, %0d records", log_writes, longint'(model.hazard_count) - hazard_count_base));
++        if (log_writes != model.records_written - hazard_count_base)
++            fail($sformatf("logs: %0d write cycles, %0d records", log_writes, model.records_written - hazard_count_base));
+         if (!lossy_logs && log_reads != hazard_beats)
+             fail($sformatf("logs: %0d read cycles, %0d records sent", log_reads, hazard_beats));
+         if (lossy_logs && (log_reads < hazard_beats || log_reads > log_writes))
+@@ -639,6 +639,7 @@
+     `include "twe_tb_runs.svh"
+     `include "twe_tb_contention.svh"
+     `include "twe_tb_link_runs.svh"
++    `include "twe_tb_clear_runs.svh"
+ 
+     task automatic run(string test_name);
+         fork
+@@ -661,6 +662,7 @@
+             "log_backpressure": run_log_backpressure();
+             "bist":             run_bist();
+             "directed":         run_directed();
++            "counter_clears":   run_counter_clears();
+             default:            fail($sformatf("unknown test %s", test_name));
+         endcase
+         $display("BENCH NOTE %0d clk cycles", core_cycles);
