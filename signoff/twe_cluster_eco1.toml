@@ -5,8 +5,9 @@ design = "eco/eco1/design.json"
 patience = 3                       # the cluster's decks and gate-level runs outlast the default time-outs
 
 # ECO 1 TARGETS
-# The synthesis of the patched RTL changes 196 cells and 299 nets of the
-# release 1.2 cluster (the difference report of make eco_diff). The ECO may
+# Against the release 1.2 cluster, the synthesis of the patched RTL adds 196
+# cells, removes 127 and changes 561 nets: it adds or removes them, or
+# changes their pins (the difference report of make eco_diff). The ECO may
 # add at most twice those cells and reroute at most twice those nets, and
 # moves no start cell. The [frozen] table compares with the release 1.2
 # layout.
@@ -16,7 +17,7 @@ max = 392
 
 [[goal]]
 figure = "nets_rerouted"
-max = 598
+max = 1122
 
 [[goal]]
 figure = "cells_moved"

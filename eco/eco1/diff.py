@@ -700,9 +700,17 @@ def main():
         raise SystemExit("the patched netlist differs at %d end points, first %s" % (len(failed), failed[0]))
 
     # PATCH
+    # A net has changed if the patch adds it, removes it or changes its
+    # pins: nets that the new cells read, rewired nets and the nets of the
+    # removed cells.
     touched_nets = set(new_nets_made)
     for cell, pin, net, target in pin_changes:
         touched_nets.update([net, target])
+    for master, connections, _ in added.values():
+        touched_nets.update(net for net in connections.values() if net and not net.startswith("1'b"))
+    for cell in removed:
+        for pin, refs in old.cells[cell][1].items():
+            touched_nets.update(net for net in refs if not net.startswith("1'b"))
     with open(arguments.patch, "w") as handle:
         for net in sorted(new_nets_made):
             handle.write("net %s\n" % net)
