@@ -63,7 +63,7 @@ diff -ruN a/tb/twe_model_pkg.sv b/tb/twe_model_pkg.sv
 diff -ruN a/tb/twe_tb_clear_runs.svh b/tb/twe_tb_clear_runs.svh
 --- a/tb/twe_tb_clear_runs.svh
 +++ b/tb/twe_tb_clear_runs.svh
-@@ -0,0 +1,333 @@
+@@ -0,0 +1,508 @@
 +// Counter clears of revision 1, included in the testbench class.
 +
 +    // COUNTER CLEARS
@@ -80,6 +80,7 @@ diff -ruN a/tb/twe_tb_clear_runs.svh b/tb/twe_tb_clear_runs.svh
 +        steady_clears();
 +        perf_carry();
 +        core_reset_clears();
++        hazard_carry();
 +    endtask
 +
 +    task automatic check_revision();
@@ -396,6 +397,180 @@ diff -ruN a/tb/twe_tb_clear_runs.svh b/tb/twe_tb_clear_runs.svh
 +        start_run();
 +        finish_and_compare(1'b0, 0, 1'b0);
 +        clear_records();
++    endtask
++
++    // CARRY OF THE HAZARD COUNT
++    // Slots 0 and 8 check capture in every tile, so a free run writes exactly one record a
++    // cycle. After a release from the neighbour with empty logs, record n is written in
++    // cycle R + W + f + n - 1, where R is the release, W a fixed latency and f the slots
++    // before the next checking one. A clear sent at a fixed clock phase is executed a fixed
++    // number of cycles after it is sent, so the records up to and including its cycle are
++    // lead - f + K for a lead measured from the release and a constant K. A first clear at
++    // a low count gives K, and a second one after a climb to near 0xFFFF is placed in the
++    // cycle after the record that wraps the low half, while its carry is in flight.
++    task automatic wait_phase(int phase);
++        do
++            @(posedge vif.clk);
++        while (core_cycles % 200 != phase);
++    endtask
++
++    task automatic wait_until(longint cycle);
++        while (core_cycles < cycle)
++            @(posedge vif.clk);
++    endtask
++
++    task automatic wait_records();
++        int waited = 0;
++        while (received.size() < model.records.size()) begin
++            @(posedge vif.host_clk);
++            waited++;
++            if (waited > 20000)
++                fail($sformatf("%0d of %0d hazard records arrived while issue is held", received.size(), model.records.size()));
++        end
++        repeat (20) @(posedge vif.host_clk);
++    endtask
++
++    task automatic release_and_clear_hazards(int lead);
++        wait_phase((400 - lead % 200) % 200);
++        vif.nbr_stop_req_in <= 1'b0;
++        repeat (lead) @(posedge vif.clk);
++        void'(post_model(OP_RWRITE, 0, R_HAZARD_COUNT, 64'h0, 1'b1));
++    endtask
++
++    // Holds issue after a burst and returns the records of the burst, the records up to the
++    // cycle of its clear and the count after it.
++    task automatic hold_and_count(int burst, longint records_before, output longint burst_records,
++                                  output longint up_to_clear, output longint count);
++        bit [63:0] hazards;
++        repeat (burst) @(posedge vif.clk);
++        hold_issue();
++        wait_all();
++        sync_held();
++        wait_records();
++        read_register(R_HAZARD_COUNT, hazards);
++        count = longint'(hazards[31:0]);
++        burst_records = model.records_written - records_before;
++        up_to_clear = burst_records - count;
++    endtask
++
++    task automatic hazard_carry();
++        int lead_first = 40;
++        int lead;
++        int none [4] = '{0, 0, 0, 0};
++        longint position, records_before, burst_records, up_to_clear, count, offset, to_wrap;
++        bit [63:0] hazards;
++
++        // Slot 8 checks as slot 0 does
++        for (int t = 0; t < 8; t++) begin
++            void'(post_model(OP_IWRITE, t, 8, gate(16'hAAAA, 9, 64, 64, 64, 64, 1'b1, 1'b0)));
++            write_delay(t, 8, uniform_delay(none));
++        end
++        configure(0, 15, 0, 0, 0, 8'hFF);
++        hold_issue();
++        start_run();
++        sync_held();
++
++        // First clear at a low count
++        read_issued(position);
++        records_before = model.records_written;
++        release_and_clear_hazards(lead_first);
++        hold_and_count(150, records_before, burst_records, up_to_clear, count);
++        offset = up_to_clear - lead_first + (8 - position % 8) % 8;
++        if (up_to_clear < 1 || count < 1)
++            fail($sformatf("HAZARD_COUNT %0d after the first clear, %0d records since the release: no carry can be placed",
++                           count, burst_records));
++
++        perf_cycle_carry();
++
++        // Climb to near the carry
++        forever begin
++            read_register(R_HAZARD_COUNT, hazards);
++            if (hazards[31:0] >= 32'h10000 - 300)
++                break;
++            if (hazards[31:0] < 32'h10000 - 2500)
++                repeat (1000) @(posedge vif.clk);
++        end
++        hold_issue();
++        wait_all();
++        sync_held();
++        wait_records();
++        read_register(R_HAZARD_COUNT, hazards);
++        to_wrap = 65536 - longint'(hazards[31:0]);
++        read_issued(position);
++        lead = int'(to_wrap + 1 + (8 - position % 8) % 8 - offset);
++        if (to_wrap < 1 || lead < 8 || lead > 600)
++            fail($sformatf("HAZARD_COUNT %0d when held near the carry: the clear needs a lead of %0d cycles",
++                           hazards[31:0], lead));
++
++        // Clear while the carry is in flight
++        records_before = model.records_written;
++        release_and_clear_hazards(lead);
++        hold_and_count(100, records_before, burst_records, up_to_clear, count);
++        if (count >= 65536 || count > burst_records)
++            fail($sformatf("HAZARD_COUNT %0d after a clear in the carry cycle, %0d records since the release: the carry reached the cleared count",
++                           count, burst_records));
++        if (up_to_clear != to_wrap + 1)
++            fail($sformatf("HAZARD_COUNT %0d after the clear meant for the cycle after record %0d, %0d records since the release",
++                           count, to_wrap, burst_records));
++        $display("BENCH NOTE HAZARD_COUNT cleared %0d cycle after record %0d since the release took the count from 0xFFFF to 0x10000",
++                 up_to_clear - to_wrap, to_wrap);
++
++        release_issue();
++        stop_run();
++        wait_idle();
++        sync_position();
++        check_records();
++        adopt_counts();
++        check_registers();
++        check_counts();
++    endtask
++
++    // CARRY OF THE RUN-CYCLE COUNT
++    // The run command stays set through the climb of the hazard count, so PERF's run-cycle
++    // count rises by one every cycle. It is cleared at a known cycle, and a second clear is
++    // sent about 65,537 cycles later. A read is executed a few cycles apart from a write sent
++    // at the same clock phase, and a read 200 cycles after each clear measures that skew.
++    // Probe reads sent at the phases of the candidate clears then tell where each would land.
++    task automatic perf_cycle_carry();
++        int candidates [3] = '{0, -1, 1};
++        longint cleared, sent, probe, landed, skew;
++        bit found = 1'b0;
++        bit [63:0] perf;
++
++        wait_phase(0);
++        cleared = core_cycles;
++        void'(post_model(OP_RWRITE, 0, R_PERF, 64'h0, 1'b1));
++        wait_until(cleared + 200);
++        read_register(R_PERF, perf);
++        skew = longint'(perf[63:32]) - 199;
++        if (skew < -4 || skew > 4 || perf[31:0] != 0)
++            fail($sformatf("PERF counts %0d run cycles and %0d evaluations 200 cycles after a clear while held",
++                           perf[63:32], perf[31:0]));
++        release_issue();
++
++        for (int i = 0; i < 3 && !found; i++) begin
++            sent = cleared + 65537 + candidates[i];
++            probe = sent - 200 * (4 - i);
++            wait_until(probe);
++            read_register(R_PERF, perf);
++            landed = longint'(perf[63:32]) + 1 + 200 * (4 - i) - skew - 65536;
++            found = landed == 1;
++        end
++        if (!found)
++            fail($sformatf("no clear sent near cycle %0d lands while the run-cycle carry is in flight", cleared + 65537));
++
++        wait_until(sent);
++        void'(post_model(OP_RWRITE, 0, R_PERF, 64'h0, 1'b1));
++        wait_until(sent + 200);
++        read_register(R_PERF, perf);
++        if (perf[63:32] >= 65536)
++            fail($sformatf("PERF counts %0d run cycles after a clear in the carry cycle: the carry reached the cleared count",
++                           perf[63:32]));
++        if (longint'(perf[63:32]) != 199 + skew)
++            fail($sformatf("PERF counts %0d run cycles 200 cycles after the clear meant for the carry cycle, %0d after the first clear",
++                           perf[63:32], 199 + skew));
++        $display("BENCH NOTE PERF cleared %0d cycle after the run-cycle count passed 0xFFFF, sent %0d cycles after the first clear",
++                 landed, sent - cleared);
 +    endtask
 diff -ruN a/tb/twe_testbench_pkg.sv b/tb/twe_testbench_pkg.sv
 --- a/tb/twe_testbench_pkg.sv
