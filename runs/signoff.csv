@@ -21,6 +21,28 @@ twe_cluster,synth_cells,15640
 twe_cluster,throughput_geval_per_s,6.8
 twe_cluster,timed_endpoints,35722
 twe_cluster,wire_length_um,542088
+twe_cluster_eco1,bench_cycles,15388
+twe_cluster_eco1,bench_evaluations_per_cycle,8
+twe_cluster_eco1,bench_idle_end_ns,3662
+twe_cluster_eco1,bench_idle_start_ns,79.6
+twe_cluster_eco1,bench_two_tiles_end_ns,10196.2
+twe_cluster_eco1,bench_two_tiles_start_ns,7582.3
+twe_cluster_eco1,bench_workload_end_ns,10196.2
+twe_cluster_eco1,bench_workload_start_ns,7582.3
+twe_cluster_eco1,cell_area_um2,4296.67
+twe_cluster_eco1,core_area_um2,113114
+twe_cluster_eco1,die_area_um2,113263
+twe_cluster_eco1,excepted_endpoints,1180
+twe_cluster_eco1,exceptions,18
+twe_cluster_eco1,hold_slack_ns,0.006966
+twe_cluster_eco1,max_delays_ns,12.776
+twe_cluster_eco1,period_ns,1.176
+twe_cluster_eco1,power_mw,125.714
+twe_cluster_eco1,setup_slack_ns,0.135817
+twe_cluster_eco1,synth_cells,15651
+twe_cluster_eco1,throughput_geval_per_s,6.8
+twe_cluster_eco1,timed_endpoints,35722
+twe_cluster_eco1,wire_length_um,546957
 twe_tile,bench_cycles,15388
 twe_tile,bench_evaluations_per_cycle,8
 twe_tile,bench_idle_end_ns,3662
