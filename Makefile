@@ -347,6 +347,7 @@ ir_maps: | $(IR_PYTHON)
 # for spaces, so draw them first with notes_maps.
 NOTES_RUN ?=
 NOTES_BUILD ?= build
+NOTES_CLUSTER ?= twe_cluster
 NOTES_FAULTS = build/notes_faults
 space := $(eval) $(eval)
 NOTES_IMAGE_NAME = $(subst $(space),-,$(strip $(NOTES_RUN)))
@@ -354,13 +355,13 @@ NOTES_IMAGE_NAME = $(subst $(space),-,$(strip $(NOTES_RUN)))
 
 notes:
 	@test -n "$(strip $(NOTES_RUN))" || { echo "notes needs NOTES_RUN, the name of the run in $(NOTES_BUILD)"; exit 1; }
-	python3 -B scripts/notes_tables.py --run '$(NOTES_RUN)' --build $(NOTES_BUILD)
+	python3 -B scripts/notes_tables.py --run '$(NOTES_RUN)' --build $(NOTES_BUILD) --cluster-folder $(NOTES_CLUSTER)
 
 notes_maps:
 	@test -n "$(strip $(NOTES_RUN))" || { echo "notes_maps needs NOTES_RUN"; exit 1; }
 	$(MAKE) ir_maps LEVEL=twe_tile IR_NAME=$(NOTES_IMAGE_NAME) IR_RUN=$(NOTES_BUILD)/signoff/twe_tile
-	$(MAKE) ir_maps LEVEL=twe_cluster IR_NAME=$(NOTES_IMAGE_NAME) IR_RUN=$(NOTES_BUILD)/signoff/twe_cluster \
-	    IR_BUMPS=$(NOTES_BUILD)/twe_cluster/bumps.csv
+	$(MAKE) ir_maps LEVEL=twe_cluster IR_NAME=$(NOTES_IMAGE_NAME) IR_RUN=$(NOTES_BUILD)/signoff/$(NOTES_CLUSTER) \
+	    IR_BUMPS=$(NOTES_BUILD)/$(NOTES_CLUSTER)/bumps.csv
 
 # The generator must refuse a build with one report changed, for each case
 # of tests/cases/notes_faults.py. It needs a whole run, so it is not in CI.
@@ -369,24 +370,31 @@ check_faults_notes:
 
 # WHOLE SIGN-OFF AND HAND-OFF
 # Every level from a clean checkout to GDS and its whole sign-off run, the
-# tile first since the cluster's run needs the tile's, then the hand-off views
-# of both and the project's own checks. The own checks keep going past a miss
-# and fail at the end.
+# tile first since the cluster's run needs the tile's, then ECO 1 on the
+# cluster and its whole sign-off run, the hand-off of the tile and of ECO 1's
+# cluster, and the project's own checks on both. The own checks keep going
+# past a miss and fail at the end.
 signoff:
 	$(MAKE) signoff_level LEVEL=twe_tile
 	$(MAKE) views LEVEL=twe_tile
 	$(MAKE) signoff_level LEVEL=twe_cluster
+	$(MAKE) eco
+	$(MAKE) eco_signoff
 	$(MAKE) handoff LEVEL=twe_tile
-	$(MAKE) handoff LEVEL=twe_cluster
+	$(MAKE) eco_handoff
 	$(MAKE) -k own_checks
 
 # A level is a make variable, so each level's checks run in a make of their
 # own. They follow the hand-off, so the scan shift and the views read back
-# are those of the hand-off folders.
-OWN_CHECKS := checks_twe_tile checks_twe_cluster floorplan_twe_tile floorplan_twe_cluster \
-    handoff_checks_twe_tile handoff_checks_twe_cluster crosstalk_twe_tile crosstalk_twe_cluster check_flat xcheck
-.PHONY: own_checks xcheck $(filter checks_% floorplan_% handoff_checks_% crosstalk_%,$(OWN_CHECKS))
+# are those of the hand-off folders. Release 1.3 hands off ECO 1's cluster,
+# so the release 1.2 cluster's own checks are a target of their own, run
+# after make handoff LEVEL=twe_cluster.
+OWN_CHECKS := checks_twe_tile floorplan_twe_tile handoff_checks_twe_tile crosstalk_twe_tile eco_own_checks
+RELEASE_1.2_CHECKS := checks_twe_cluster floorplan_twe_cluster handoff_checks_twe_cluster crosstalk_twe_cluster \
+    check_flat xcheck
+.PHONY: own_checks release_1.2_checks xcheck $(filter checks_% floorplan_% handoff_checks_% crosstalk_%,$(OWN_CHECKS) $(RELEASE_1.2_CHECKS))
 own_checks: $(OWN_CHECKS)
+release_1.2_checks: $(RELEASE_1.2_CHECKS)
 
 checks_twe_tile checks_twe_cluster: checks_%:
 	$(MAKE) checks LEVEL=$* SCAN_FROM=handoff

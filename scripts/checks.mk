@@ -4,18 +4,34 @@ FAULTS_OUT ?= $(CHECKS_OUT)/faults
 CHECK_PYTHON := python3 -B
 CHECK_OPENROAD := openroad -no_init -no_splash -exit
 
+# CLUSTER FOLDERS
+# Checks that read the cluster beside the tile, or from another level's make,
+# take its folders from here. A second layout of the cluster, such as ECO 1's,
+# sets them to its own layout, sign-off run, hand-off and sources, together
+# with BUILD, SIGNOFF_DIR and HANDOFF.
+CLUSTER_BUILD ?= build/twe_cluster
+CLUSTER_SIGNOFF ?= build/signoff/twe_cluster
+CLUSTER_HANDOFF ?= build/handoff/twe_cluster
+CLUSTER_RTL_DIR ?= rtl
+CLUSTER_TB_DIR ?= tb
+CLUSTER_DESIGN ?= design.json
+CLUSTER_CONFIG ?= signoff/twe_cluster.toml
+level_build = $(if $(filter twe_cluster,$(1)),$(CLUSTER_BUILD),build/$(1))
+level_handoff = $(if $(filter twe_cluster,$(1)),$(CLUSTER_HANDOFF),build/handoff/$(1))
+cluster_sources = $(patsubst rtl/%,$(CLUSTER_RTL_DIR)/%,$(patsubst tb/%,$(CLUSTER_TB_DIR)/%,$(1)))
+
 # A level is judged on its newest layout from placement on, and the scan
 # shift on its newest netlist with stitched chains. The newest file is taken
 # rather than the last stage, because a stage rerun leaves the later stages
 # of the previous run behind.
 LAYOUT_CHECK_STAGES := placed cts groute droute final
 SCAN_CHECK_STAGES := chains repair placed cts groute droute final
-stage_files = $(wildcard $(foreach stage,$(2),build/$(1)/$(stage).$(3)))
+stage_files = $(wildcard $(foreach stage,$(2),$(1)/$(stage).$(3)))
 latest = $(if $(call stage_files,$(1),$(2),$(3)),$(firstword $(shell ls -t $(call stage_files,$(1),$(2),$(3)))))
 
-TILE_DEF = $(call latest,twe_tile,$(LAYOUT_CHECK_STAGES),def)
-CLUSTER_DEF = $(call latest,twe_cluster,$(LAYOUT_CHECK_STAGES),def)
-LEVEL_DESIGN = $(or $(call latest,$(LEVEL),$(LAYOUT_CHECK_STAGES),def),$(wildcard $(BUILD)/synth.v))
+TILE_DEF = $(call latest,build/twe_tile,$(LAYOUT_CHECK_STAGES),def)
+CLUSTER_DEF = $(call latest,$(CLUSTER_BUILD),$(LAYOUT_CHECK_STAGES),def)
+LEVEL_DESIGN = $(or $(call latest,$(BUILD),$(LAYOUT_CHECK_STAGES),def),$(wildcard $(BUILD)/synth.v))
 CLUSTER_MACRO_LEFS = $(foreach macro,$(MACROS_twe_cluster),$(PLATFORM_DIR)/lef/$(macro).lef) build/twe_tile/twe_tile.lef
 
 SCAN_CHAINS_twe_tile := 8
@@ -24,16 +40,17 @@ SCAN_CHAINS_twe_cluster := 10
 # is handed off is what was shifted. A level without a hand-off folder yet
 # is shifted on its newest stitched netlist with the flow's definitions, and
 # SCAN_FROM=handoff refuses that.
-SCAN_FROM ?= $(if $(wildcard build/handoff/$(LEVEL)/final.v),handoff,layout)
-scan_netlist_handoff = build/handoff/$(1)/final.v
-scan_netlist_layout = $(call latest,$(1),$(SCAN_CHECK_STAGES),v)
-scandef_handoff = build/handoff/$(1)/$(1).scandef
-scandef_layout = build/$(1)/$(1).scandef
+SCAN_FROM ?= $(if $(wildcard $(call level_handoff,$(LEVEL))/final.v),handoff,layout)
+scan_netlist_handoff = $(call level_handoff,$(1))/final.v
+scan_netlist_layout = $(call latest,$(call level_build,$(1)),$(SCAN_CHECK_STAGES),v)
+scandef_handoff = $(call level_handoff,$(1))/$(1).scandef
+scandef_layout = $(call level_build,$(1))/$(1).scandef
 SCAN_NETLIST = $(call scan_netlist_$(SCAN_FROM),$(LEVEL))
 SCAN_DEF = $(call scandef_$(SCAN_FROM),$(LEVEL))
 # The cluster's chains run through the tiles' netlists, and its SRAMs take
 # the project's simulation models.
-SCAN_BLOCKS_twe_cluster = tb/twe_bench_pkg.sv tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv $(call scan_netlist_$(SCAN_FROM),twe_tile)
+SCAN_BLOCKS_twe_cluster = $(call cluster_sources,tb/twe_bench_pkg.sv tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv) \
+    $(call scan_netlist_$(SCAN_FROM),twe_tile)
 SCAN_BLOCK_DEF_twe_cluster = $(call scandef_$(SCAN_FROM),twe_tile)
 KIT_MODELS = $(filter-out %_SEQ_%,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 
@@ -90,7 +107,7 @@ INSTANCES_RUN = $(CHECK_PYTHON) scripts/checks/instances.py --lef $(CELL_LEFS) $
 
 check_instances:
 	$(call run_check,$(LEVEL).instances,$(CHECKS_OUT)/instances.log,$(INSTANCES_RUN) $(or $(TILE_DEF),build/twe_tile/placed.def) \
-	    $(if $(filter twe_cluster,$(LEVEL)),--cluster-def $(or $(CLUSTER_DEF),build/twe_cluster/placed.def)))
+	    $(if $(filter twe_cluster,$(LEVEL)),--cluster-def $(or $(CLUSTER_DEF),$(CLUSTER_BUILD)/placed.def)))
 
 # UTILIZATION AND CHANNELS
 UTILIZATION_RUN = CHECK_LEVEL=twe_tile $(CHECK_OPENROAD) scripts/checks/utilization.tcl
@@ -100,11 +117,12 @@ check_utilization:
 	$(call run_check,twe_tile.utilization,$(CHECKS_OUT)/utilization.log,CHECK_DEF=$(or $(TILE_DEF),build/twe_tile/placed.def) $(UTILIZATION_RUN))
 
 check_channels:
-	$(call run_check,twe_cluster.channels,$(CHECKS_OUT)/channels.log,CHECK_DEF=$(or $(CLUSTER_DEF),build/twe_cluster/placed.def) $(CHANNELS_RUN))
+	$(call run_check,twe_cluster.channels,$(CHECKS_OUT)/channels.log,CHECK_DEF=$(or $(CLUSTER_DEF),$(CLUSTER_BUILD)/placed.def) $(CHANNELS_RUN))
 
 # LATENCY
 LATENCY_OUT = $(CHECKS_OUT)/latency
-LATENCY_FILES = rtl/twe_pkg.sv scripts/checks/latency_tb.sv $(filter-out rtl/twe_pkg.sv,$(sort $(RTL_twe_cluster) $(RTL_twe_tile))) \
+LATENCY_FILES = $(CLUSTER_RTL_DIR)/twe_pkg.sv scripts/checks/latency_tb.sv \
+    $(call cluster_sources,$(filter-out rtl/twe_pkg.sv,$(sort $(RTL_twe_cluster) $(RTL_twe_tile)))) \
     scripts/checks/sram_models.sv scripts/checks/sequential_cells.sv
 
 check_latency: SIM_TOP = latency_check
@@ -143,7 +161,7 @@ check_scan:
 # Each check meets a copy of a real input with one fault planted by a
 # generator in tests/cases/.
 FAULT_TILE_DEF = $(or $(TILE_DEF),build/twe_tile/placed.def)
-FAULT_CLUSTER_DEF = $(or $(CLUSTER_DEF),build/twe_cluster/placed.def)
+FAULT_CLUSTER_DEF = $(or $(CLUSTER_DEF),$(CLUSTER_BUILD)/placed.def)
 FAULT_SCAN_NETLIST = $(call scan_netlist_$(SCAN_FROM),twe_tile)
 FAULT_SCAN_DEF = $(call scandef_$(SCAN_FROM),twe_tile)
 plant = $(CHECK_PYTHON) tests/cases/layout_faults.py $(1) $(2) $(FAULTS_OUT)/$(1).def &&
@@ -197,10 +215,10 @@ check_faults_scan:
 POWER_OUT = $(CHECKS_OUT)/power
 POWER_RUNS := workload two_tiles idle
 POWER_PARTS := top tile
-POWER_NETLISTS = build/twe_cluster/final.v build/twe_tile/final.v
-POWER_DEF_top = build/twe_cluster/final.def
+POWER_NETLISTS = $(CLUSTER_BUILD)/final.v build/twe_tile/final.v
+POWER_DEF_top = $(CLUSTER_BUILD)/final.def
 POWER_DEF_tile = build/twe_tile/final.def
-POWER_SPEF_top = build/signoff/twe_cluster/parasitics/TT.spef
+POWER_SPEF_top = $(CLUSTER_SIGNOFF)/parasitics/TT.spef
 POWER_SPEF_tile = build/signoff/twe_tile/parasitics/TT.spef
 POWER_MACRO_LEFS_top = $(CLUSTER_MACRO_LEFS)
 POWER_MACRO_LIBS_top = $(foreach macro,$(MACROS_twe_cluster),$(LIB_DIR)/$(macro).lib) build/twe_tile/twe_tile_tt.lib
@@ -227,7 +245,7 @@ $(POWER_OUT)/setup.done: FORCE
 	@mkdir -p $(POWER_OUT) $(dir $(VCD_ACTIVITY))
 	@$(CXX) -O2 -std=c++17 -o $(VCD_ACTIVITY) scripts/checks/vcd_activity.cpp
 	@$(CELL_MODELS_RUN) --output $(POWER_OUT)/cells.v > $(POWER_OUT)/cells.log
-	@$(CHECK_PYTHON) scripts/checks/power_setup.py --design design.json --signoff signoff/twe_cluster.toml \
+	@$(CHECK_PYTHON) scripts/checks/power_setup.py --design $(CLUSTER_DESIGN) --signoff $(CLUSTER_CONFIG) \
 	    --block twe_tile --netlists $(POWER_NETLISTS) --cells $(POWER_OUT)/cells.v --runs $(POWER_RUNS) \
 	    --output $(POWER_OUT) > $(POWER_OUT)/setup.log || { cat $(POWER_OUT)/setup.log; exit 1; }
 	@touch $@
@@ -269,7 +287,7 @@ $(POWER_OUT)/%.tile.saif: $(POWER_OUT)/%.top.saif
 # RUN.unknown.log.
 power_unknown = $(CHECK_PYTHON) scripts/checks/power_unknown.py --saif $(POWER_OUT)/$(1).$(2).saif \
     --netlist $(POWER_NETLIST_$(2)) --cells $(POWER_OUT)/cells.v --list $(POWER_OUT)/$(1).$(2).unknown
-POWER_NETLIST_top = build/twe_cluster/final.v
+POWER_NETLIST_top = $(CLUSTER_BUILD)/final.v
 POWER_NETLIST_tile = build/twe_tile/final.v
 
 $(POWER_OUT)/%.unknown.log: $(POWER_OUT)/%.top.saif $(POWER_OUT)/%.tile.saif
@@ -283,7 +301,7 @@ $(POWER_OUT)/%.unknown.log: $(POWER_OUT)/%.top.saif $(POWER_OUT)/%.tile.saif
 # Time at x in a run's window is counted as toggling at the same signal's
 # rate in the workload run.
 $(POWER_OUT)/%.bound.saif: $(POWER_OUT)/%.saif
-	@$(CHECK_PYTHON) scripts/checks/power_bound.py --name twe_cluster --run $< --design design.json \
+	@$(CHECK_PYTHON) scripts/checks/power_bound.py --name twe_cluster --run $< --design $(CLUSTER_DESIGN) \
 	    --full $(POWER_OUT)/workload.$(lastword $(subst ., ,$*)).saif --output $@ > $@.log || { cat $@.log; exit 1; }
 
 power_count_top = 1
@@ -336,7 +354,7 @@ $(POWER_FAULT_OUT)/idle.%.bound.power: $(POWER_OUT)/idle.%.saif $(POWER_OUT)/wor
 	@mkdir -p $(POWER_FAULT_OUT)
 	@$(CHECK_PYTHON) tests/cases/still_signals_x.py $< $(POWER_FAULT_OUT)/idle.$*.saif > $(POWER_FAULT_OUT)/idle.$*.plant.log
 	@$(CHECK_PYTHON) scripts/checks/power_bound.py --name twe_cluster --run $(POWER_FAULT_OUT)/idle.$*.saif \
-	    --full $(POWER_OUT)/workload.$*.saif --design design.json --output $(POWER_FAULT_OUT)/idle.$*.bound.saif \
+	    --full $(POWER_OUT)/workload.$*.saif --design $(CLUSTER_DESIGN) --output $(POWER_FAULT_OUT)/idle.$*.bound.saif \
 	    > $(POWER_FAULT_OUT)/idle.$*.bound.saif.log
 	@$(call power_run,$*,idle,$(POWER_FAULT_OUT)/idle.$*.bound.saif,$@)
 
@@ -351,8 +369,8 @@ check_faults_power_bound: $(call power_files,workload) $(call power_files,idle) 
 # FLAT TIMING ACROSS THE HIERARCHY
 # Reads the netlists and parasitics of both levels' last whole sign-off runs,
 # with the cluster's functional SDC from its hand-off folder.
-FLAT_OUT = build/twe_cluster/checks/flat
-FLAT_SDC = build/handoff/twe_cluster/twe_cluster_func.sdc
+FLAT_OUT = $(CLUSTER_BUILD)/checks/flat
+FLAT_SDC = $(CLUSTER_HANDOFF)/twe_cluster_func.sdc
 FLAT_LIBS_SS = $(SS_LIBS) $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib
 FLAT_LIBS_FF = $(FF_LIBS) $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib
 
@@ -362,7 +380,7 @@ check_flat: check_flat_SS check_flat_FF
 check_flat_SS check_flat_FF: check_flat_%:
 	@mkdir -p $(FLAT_OUT)
 	$(call run_check,twe_cluster.flat_$*,$(FLAT_OUT)/$*.log,FLAT_CORNER=$* FLAT_LIBS='$(FLAT_LIBS_$*)' \
-	    FLAT_TILE_DIR=build/signoff/twe_tile FLAT_TOP_DIR=build/signoff/twe_cluster \
+	    FLAT_TILE_DIR=build/signoff/twe_tile FLAT_TOP_DIR=$(CLUSTER_SIGNOFF) \
 	    FLAT_SDC=$(FLAT_SDC) sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl)
 
 # The bad input is the functional SDC with clk cut from 1,176 to 1,000 ps,
@@ -373,7 +391,7 @@ check_faults_flat:
 	@grep -q '^create_clock -name clk -period 1000 ' $(FLAT_OUT)/fault/fast.sdc \
 	    || { echo "CHECK fault.twe_cluster.flat_SS: FAIL no clk of 1176 ps in $(FLAT_SDC) to cut"; exit 1; }
 	$(call expect_failure,twe_cluster.flat_SS,$(FLAT_OUT)/fault/SS.log,FLAT_CORNER=SS FLAT_LIBS='$(FLAT_LIBS_SS)' \
-	    FLAT_TILE_DIR=build/signoff/twe_tile FLAT_TOP_DIR=build/signoff/twe_cluster \
+	    FLAT_TILE_DIR=build/signoff/twe_tile FLAT_TOP_DIR=$(CLUSTER_SIGNOFF) \
 	    FLAT_SDC=$(FLAT_OUT)/fault/fast.sdc sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl)
 
 # The bad input for the port paths is the functional SDC without its port
@@ -382,7 +400,7 @@ check_faults_flat:
 check_faults_flat_ports:
 	@mkdir -p $(FLAT_OUT)/fault
 	$(CHECK_PYTHON) tests/cases/no_port_delays.py $(FLAT_SDC) $(FLAT_OUT)/fault/no_ports.sdc
-	@if FLAT_CORNER=SS FLAT_LIBS='$(FLAT_LIBS_SS)' FLAT_TILE_DIR=build/signoff/twe_tile FLAT_TOP_DIR=build/signoff/twe_cluster \
+	@if FLAT_CORNER=SS FLAT_LIBS='$(FLAT_LIBS_SS)' FLAT_TILE_DIR=build/signoff/twe_tile FLAT_TOP_DIR=$(CLUSTER_SIGNOFF) \
 	    FLAT_SDC=$(FLAT_OUT)/fault/no_ports.sdc sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl \
 	    > $(FLAT_OUT)/fault/no_ports.log 2>&1; then status=0; else status=1; fi; \
 	if [ $$status = 1 ] && grep -q '^CHECK twe_cluster.flat_setup_SS: FAIL not measured: no timed path into an output port' \
@@ -401,7 +419,7 @@ check_faults_skew:
 	  echo 'set_timing_derate -early -clock -cell_delay 2.0 [get_cells u_tile_3/*]'; \
 	  echo 'set_timing_derate -late -clock -cell_delay 2.0 [get_cells u_tile_3/*]'; } > $(FLAT_OUT)/fault/slow_tile.sdc
 	$(call expect_failure,twe_cluster.tile_skew_SS,$(FLAT_OUT)/fault/skew.log,FLAT_CORNER=SS FLAT_LIBS='$(FLAT_LIBS_SS)' \
-	    FLAT_TILE_DIR=build/signoff/twe_tile FLAT_TOP_DIR=build/signoff/twe_cluster \
+	    FLAT_TILE_DIR=build/signoff/twe_tile FLAT_TOP_DIR=$(CLUSTER_SIGNOFF) \
 	    FLAT_SDC=$(FLAT_OUT)/fault/slow_tile.sdc sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl)
 	@grep '^CHECK twe_cluster.tile_skew_SS: FAIL [0-9]' $(FLAT_OUT)/fault/skew.log \
 	    || { echo "CHECK fault.twe_cluster.tile_skew_SS: FAIL the skew line did not fail, see $(FLAT_OUT)/fault/skew.log"; exit 1; }
@@ -412,11 +430,11 @@ check_faults_skew:
 # hand-off folder. The timing sessions read the same netlist, parasitics and
 # SDC as sign-off, so their worst slack must agree with sign-off's figure to
 # within HANDOFF_TOLERANCE_PS.
-HANDOFF_IN ?= build/handoff/$(LEVEL)
+HANDOFF_IN ?= $(HANDOFF)
 HANDOFF_TILE_IN ?= build/handoff/twe_tile
 HANDOFF_OUT = $(CHECKS_OUT)/handoff
 HANDOFF_TOLERANCE_PS := 2
-HANDOFF_SIGNOFF ?= build/signoff/$(LEVEL)/report.json
+HANDOFF_SIGNOFF ?= $(SIGNOFF_DIR)/report.json
 HANDOFF_MODES := func shift
 HANDOFF_SESSIONS := setup_func_SS hold_func_FF setup_shift_SS hold_shift_FF
 HANDOFF_LIBERTY_CORNERS := ss tt ff
@@ -523,9 +541,9 @@ CROSSTALK_NET_COUNT := 20
 CROSSTALK_LEAST_FF := 10
 CROSSTALK_TOLERANCE_PS := 2
 CROSSTALK_THREADS := 4
-CROSSTALK_DEF = build/$(LEVEL)/final.def
-CROSSTALK_PARASITICS = build/signoff/$(LEVEL)/parasitics
-CROSSTALK_REPORT = build/signoff/$(LEVEL)/report.json
+CROSSTALK_DEF = $(BUILD)/final.def
+CROSSTALK_PARASITICS = $(SIGNOFF_DIR)/parasitics
+CROSSTALK_REPORT = $(SIGNOFF_DIR)/report.json
 CROSSTALK_BLOCK_twe_cluster := twe_tile
 crosstalk_libs = $($(1)_LIBS) $(if $(MACROS_$(LEVEL)),$(HANDOFF_SRAM_LIBS)) \
     $(foreach block,$(CROSSTALK_BLOCK_$(LEVEL)),build/$(block)/$(block)_$(call lower,$(1)).lib)

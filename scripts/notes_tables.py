@@ -20,7 +20,10 @@ parser.add_argument("--run", required=True, help="name of the run, as the notes 
 parser.add_argument("--build", default="build", help="build folder of the run")
 parser.add_argument("--out", default=str(REPOSITORY / "doc" / "generated"))
 parser.add_argument("--images", default=str(REPOSITORY / "doc" / "images"), help="folder of the drop maps")
+parser.add_argument("--cluster-folder", default=CLUSTER,
+                    help="name of the cluster's build and sign-off folders, twe_cluster_eco1 for ECO 1")
 arguments = parser.parse_args()
+FOLDER = {TILE: TILE, CLUSTER: arguments.cluster_folder}
 
 run_name = " ".join(arguments.run.split())
 if not run_name:
@@ -94,7 +97,7 @@ def grouped(value):
 # Items are read by section and name, and the text of each is parsed in
 # full, so an item that changes its wording fails here.
 def signoff_report(sources, level):
-    path, label = sources.build_file(f"signoff/{level}/report.json")
+    path, label = sources.build_file(f"signoff/{FOLDER[level]}/report.json")
     try:
         report = json.loads(path.read_text())
     except (OSError, ValueError) as error:
@@ -130,7 +133,7 @@ def drop_item(report, label, rail):
 
 
 def supply_volts(sources, level):
-    path, label = sources.build_file(f"signoff/{level}/ir/VDD.log")
+    path, label = sources.build_file(f"signoff/{FOLDER[level]}/ir/VDD.log")
     match = only_match(r"Supply voltage\s*:\s*(\S+)\s*V", lines_of(path, label), label, "the supply voltage")
     volts = number(match.group(1))
     if volts <= 0:
@@ -170,7 +173,7 @@ def ir_fragment():
 
 # POWER CHECK
 def power_file(sources, run, part):
-    path, label = sources.build_file(f"{CLUSTER}/checks/power/{run}.{part}.power")
+    path, label = sources.build_file(f"{FOLDER[CLUSTER]}/checks/power/{run}.{part}.power")
     words = " ".join(lines_of(path, label)).split()
     if len(words) < 3 or words[0] != run:
         raise Missing(f"{label}: no power line of run {run}")
@@ -182,13 +185,13 @@ def power_file(sources, run, part):
 
 
 def clock_group(sources, run, part, count):
-    path, label = sources.build_file(f"{CLUSTER}/checks/power/{run}.{part}.report")
+    path, label = sources.build_file(f"{FOLDER[CLUSTER]}/checks/power/{run}.{part}.report")
     match = only_match(r"^Clock\s+\S+\s+\S+\s+\S+\s+(\S+)", lines_of(path, label), label, "the Clock group")
     return number(match.group(1)) * 1e3 * count
 
 
 def ratio_lines(sources):
-    path, label = sources.build_file(f"{CLUSTER}/checks/power/check.log")
+    path, label = sources.build_file(f"{FOLDER[CLUSTER]}/checks/power/check.log")
     lines = lines_of(path, label)
     ratios = {}
     for run in ("idle", "two_tiles"):
@@ -198,7 +201,7 @@ def ratio_lines(sources):
 
 
 def block_count(sources):
-    path, label = sources.build_file(f"{CLUSTER}/checks/power/block.scopes")
+    path, label = sources.build_file(f"{FOLDER[CLUSTER]}/checks/power/block.scopes")
     scopes = path.read_text().split()
     if not scopes:
         raise Missing(f"{label}: no tile scope")
@@ -229,7 +232,7 @@ def sram_figures(sources):
 
 
 def def_macros(sources, masters):
-    path, label = sources.build_file(f"signoff/{CLUSTER}/layout/final.def")
+    path, label = sources.build_file(f"signoff/{FOLDER[CLUSTER]}/layout/final.def")
     if label not in placed_macros:
         placed_macros[label] = read_macros(path, label, masters)
     return placed_macros[label]
@@ -308,13 +311,13 @@ def power_fragment():
     for run, ratio in ratios.items():
         seen = (columns[run]["top"] + columns[run]["tiles"]) / full_cells
         if abs(seen - ratio) > 0.0006:
-            raise Missing(f"{CLUSTER}/checks/power/check.log: {run} ratio {ratio} against {seen:.4f} from the power files")
+            raise Missing(f"{FOLDER[CLUSTER]}/checks/power/check.log: {run} ratio {ratio} against {seen:.4f} from the power files")
 
     report, label = signoff_report(sources, CLUSTER)
     signoff_mw = report_figure(report, label, "power_mw")
     signoff_cells = sum(report_figure(report, label, f"{group}_power_mw") for group in ("sequential", "combinational", "clock"))
     volts = supply_volts(sources, CLUSTER)
-    bumps_path, bumps_label = sources.build_file(f"{CLUSTER}/bumps.csv")
+    bumps_path, bumps_label = sources.build_file(f"{FOLDER[CLUSTER]}/bumps.csv")
     bumps = {rail: 0 for rail in RAILS}
     with open(bumps_path, newline="") as stream:
         for row in csv.DictReader(stream):
@@ -388,7 +391,7 @@ def scan_fragment():
     sources = Sources()
     results = []
     for level in (TILE, CLUSTER):
-        path, label = sources.build_file(f"{level}/checks/scan/check.log")
+        path, label = sources.build_file(f"{FOLDER[level]}/checks/scan/check.log")
         match = only_match(rf"^CHECK {level}\.scan_shift: (PASS|FAIL) (\d+)/(\d+) \d+ \((\S+)\)$", lines_of(path, label),
                            label, "the scan shift result")
         results.append((level, int(match.group(2)), int(match.group(3)), match.group(4)))
@@ -408,7 +411,7 @@ BIST_SHOWN = (0, 8, 16, 17)
 
 def bist_fragment():
     sources = Sources()
-    folder = f"signoff/{CLUSTER}/gatesim/final"
+    folder = f"signoff/{FOLDER[CLUSTER]}/gatesim/final"
     path, label = sources.build_glob(folder, "run.test=bist,*.ones.log")
     lines = lines_of(path, label)
     notes = [line for line in lines if line.startswith("BENCH NOTE BIST with ")]
@@ -460,7 +463,7 @@ def instances_fragment():
     counts = {}
     planned = {}
     for level, checks in ((TILE, ("instances",)), (CLUSTER, ("top_logic_instances", "instances"))):
-        path, label = sources.build_file(f"{level}/checks/instances.log")
+        path, label = sources.build_file(f"{FOLDER[level]}/checks/instances.log")
         lines = lines_of(path, label)
         for check in checks:
             match = only_match(rf"^CHECK {level}\.{check}: (?:PASS|FAIL) (\d+)/(\d+)=", lines, label, f"{level}.{check}")
@@ -507,6 +510,39 @@ def instances_fragment():
     return sources, body
 
 
+# ECO
+# The frozen check's figures and the targets on them, against the cells and
+# nets that the ECO's synthesis changes.
+def eco_fragment():
+    sources = Sources()
+    report, label = signoff_report(sources, CLUSTER)
+    path, diff_label = sources.build_file(f"{FOLDER[CLUSTER]}/reports/diff.rpt")
+    lines = lines_of(path, diff_label)
+    counts = {}
+    for key in ("end points changed", "cells added", "cells removed", "changed nets"):
+        counts[key] = int(only_match(rf"^{key}: (\d+)$", lines, diff_label, key).group(1))
+    frozen = report["checks"].get("frozen")
+    if not frozen or frozen.get("status") != "pass":
+        raise Missing(f"{label}: the frozen check did not pass")
+    figures = {name: frozen["figures"][name]["value"] for name in
+               ("cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted")}
+    goals = {item["name"]: item for item in report["checks"]["goals"]["items"]}
+    table = [("figure", "synthesis difference", "target", "measured")]
+    for name, difference in (("cells_added", counts["cells added"]), ("nets_rerouted", counts["changed nets"]),
+                             ("cells_moved", None)):
+        if name not in goals:
+            raise Missing(f"{label}: no goal on {name}")
+        limit = only_match(r"\(at most (\S+)\)$", [goals[name]["text"]], label, f"the goal on {name}").group(1)
+        table.append((name.replace("_", " "), "" if difference is None else grouped(difference),
+                      f"at most {grouped(int(float(limit)))}", grouped(figures[name])))
+    table.append(("cells removed", grouped(counts["cells removed"]), "", grouped(figures["cells_removed"])))
+    table.append(("cells resized", "", "", grouped(figures["cells_resized"])))
+    body = [*paragraph(f"In run {run_name}, the synthesis of the patched RTL changed {counts['end points changed']} "
+                       f"end points of the release 1.2 cluster. The frozen check compared the ECO's layout with "
+                       f"release 1.2's:"), "", *rst_table(table)]
+    return sources, body
+
+
 # TABLES
 def rst_table(rows):
     widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
@@ -537,6 +573,8 @@ FRAGMENTS = {
     "bist.rst": bist_fragment,
     "instances.rst": instances_fragment,
 }
+if arguments.cluster_folder != CLUSTER:
+    FRAGMENTS["eco.rst"] = eco_fragment
 
 # Every fragment is made before any is written, so a failed run leaves the
 # committed fragments as they were.

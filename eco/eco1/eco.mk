@@ -15,7 +15,7 @@ ECO1_HANDOFF := build/handoff/twe_cluster_eco1
 ifeq ($(BUILD),$(ECO1))
 STAGES_twe_cluster :=
 endif
-.PHONY: eco eco_sources eco_synth eco_bench eco_diff eco_layout eco_frozen eco_frozen_check eco_signoff
+.PHONY: eco eco_sources eco_synth eco_bench eco_diff eco_layout eco_frozen eco_frozen_check eco_signoff eco_image eco_picture
 
 # PATCHED COPY
 # The copy is made again only when the frozen sources or a patch change in
@@ -74,6 +74,7 @@ $(ECO1)/final.hash: FORCE
 
 $(ECO1)/final.odb: $(ECO1)/final.hash
 	$(call run_eco_script,eco/eco1/eco.tcl,eco1,ECO_START=$(ECO1_BASE)/final.odb ECO_PATCH=$(ECO1)/patch.txt)
+	cp $(ECO1_BASE)/bumps.csv $(ECO1)/bumps.csv
 
 eco_layout:
 	$(MAKE) $(ECO1)/final.odb LEVEL=twe_cluster BUILD=$(ECO1)
@@ -94,7 +95,7 @@ eco_frozen_check:
 # The release 1.2 tile and cluster are rebuilt first (or found up to date),
 # then the patch, the layout, the GDS and the views of ECO 1.
 eco:
-	$(MAKE) final views LEVEL=twe_tile
+	$(MAKE) gds views LEVEL=twe_tile
 	$(MAKE) final LEVEL=twe_cluster
 	$(MAKE) eco_diff
 	$(MAKE) eco_frozen_check
@@ -142,3 +143,14 @@ eco_flat:
 
 eco_xcheck: $(ECO1_SRC)/done
 	XCHECK_SRC=$(ECO1_SRC) XCHECK_OUT=$(ECO1)/xcheck tests/xcheck
+
+# PICTURE
+# The area of the change, with the ECO's cells highlighted.
+eco_image:
+	$(MAKE) eco_picture LEVEL=twe_cluster
+
+eco_picture:
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO1)/final.def IMAGE_FILE=doc/images/twe_cluster_eco1_change.png \
+	IMAGE_CELLS='eco1_*' openroad -no_init -no_splash -exit eco/eco1/image.tcl > $(ECO1)/logs/image.log 2>&1 \
+	    || { tail $(ECO1)/logs/image.log; exit 1; }
+	@grep 'cells in the box' $(ECO1)/logs/image.log
