@@ -6,6 +6,10 @@ through it, from the requirements and the plan alone. DR-1 to DR-8 are the
 faults that this review showed. DR-9 to DR-13 come from a second reading of
 the plan against the interface note (*Interface of the timing-window
 evaluator cluster*). Each fix is now in the plan or the interface note.
+ECO-1 to ECO-7 are the hazards of the counter clears of ECO 1 (the
+interface note, sections Counter clears and Revisions) and of its layout.
+Their bench run is the ECO's ``counter_clears`` on the patched copy, and the
+tests of that run are named in the column before the status.
 
 A row's status names the run that showed the fix, at the commit that the
 README's results table names. Bench runs are those of the plan, section
@@ -187,3 +191,72 @@ Verification.
        this reading.
      - bench run directed
      - passed: bench run directed
+   * - ECO-1
+     - Carry in flight at a clear. Each count's upper half takes the lower
+       half's carry one cycle late, so a clear in the cycle after the lower
+       half wraps would let that carry into the cleared upper half and read
+       65,536 too many.
+     - high
+     - The clear also clears the carry register, ahead of counting. The
+       interface note says that a carry in flight is dropped.
+     - ``hazard_carry`` (a HAZARD_COUNT clear one cycle after the wrap from
+       0xFFFF), ``perf_cycle_carry`` and ``perf_carry`` (PERF's two counts)
+     - passed: bench run counter_clears (run eco-1)
+   * - ECO-2
+     - Events in the clear's own cycle. Counted or dropped, a host that
+       reads PERF right after a clear sees a different count, and the eval
+       and cycle counts of a steady run stop matching.
+     - medium
+     - They are dropped, and the count holds exactly the events of the cycles
+       after the clear. A read n cycles after the clear returns the events
+       of n - 1 cycles.
+     - ``steady_clears`` (eval count exactly 8 times the cycle count after a
+       clear, reads back to back), ``perf_cycle_carry`` (the count 200
+       cycles later)
+     - passed: bench run counter_clears (run eco-1)
+   * - ECO-3
+     - A clear in mid-run is refused. While the cluster is busy every RWRITE
+       but one to NBR_CTRL is refused, so a host could clear the counts only
+       between runs, which the change is meant to avoid.
+     - high
+     - Writes to HAZARD_COUNT and PERF are done at any time, like a write to
+       NBR_CTRL, and the refusal rule says so.
+     - ``perf_clears_under_hazards``, ``hazard_clears_under_issue`` (clears
+       answered done while busy)
+     - passed: bench run counter_clears (run eco-1)
+   * - ECO-4
+     - One register's clear reaching the other's counts, from a shared
+       decode or a shared clear signal.
+     - medium
+     - Each address has its own clear, and each count its own.
+     - ``perf_clears_under_hazards`` (HAZARD_COUNT exact after PERF clears
+       while records are written), ``hazard_clears_under_issue`` (PERF exact
+       after HAZARD_COUNT clears while slots issue)
+     - passed: bench run counter_clears (run eco-1)
+   * - ECO-5
+     - Resets. A host reset that cleared the counts would lose them on every
+       link recovery, and a clear right after a core reset could meet
+       counters not yet out of reset.
+     - medium
+     - A core reset clears all three counts, a host reset keeps them, and a
+       clear is the first access allowed after either.
+     - ``core_reset_clears`` (a clear as the first request after a core
+       reset), ``host_reset_keeps_counts``
+     - passed: bench run counter_clears (run eco-1)
+   * - ECO-6
+     - Host software cannot tell a cluster with the clears from one without,
+       since a write to either register is answered done by both.
+     - medium
+     - CONFIG bits 15:12 give the revision, 1 from ECO 1 on.
+     - ``check_revision``, and the model's CONFIG compare in every run
+     - passed: bench runs (run eco-1)
+   * - ECO-7
+     - Hold padding lost in the layout. The ECO rewires 103 register data
+       pins, and a rewired pin behind hold buffers would drop them with the
+       old cone.
+     - medium
+     - A pin behind a buffer chain that serves it alone is rewired at the
+       chain's first buffer, and the ECO's paths are repaired for hold under
+       sign-off and under the crosstalk bound.
+     - sign-off slack at FF, the crosstalk check on ECO 1's cluster
+     - passed: run eco-1
