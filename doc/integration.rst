@@ -12,8 +12,16 @@ timing-window evaluator cluster*.
 Hand-off
 --------
 
-``make handoff LEVEL=twe_tile`` and ``make handoff LEVEL=twe_cluster`` write
-one folder for each level under ``build/handoff/``:
+From release 1.3 on, the cluster handed off is ECO 1's, which adds the
+counter clears and the revision field of the interface note (sections
+Counter clears and Revisions). Its ports, pins, outline, clock tree and
+placement are those of release 1.2, which the ECO's frozen check compares,
+and its tiles are the release 1.2 tile. Host software reads CONFIG bits
+15:12 (1 for ECO 1, 0 before) before it relies on a clear.
+
+``make handoff LEVEL=twe_tile`` and ``make eco_handoff`` write the folders
+``build/handoff/twe_tile`` and ``build/handoff/twe_cluster_eco1``, whose
+files are named after the level (``twe_cluster`` for ECO 1's cluster):
 
 ======================  ======================================================
 file                    content
@@ -158,8 +166,8 @@ off at the top. We time both levels under a bound instead (``make
 check_crosstalk``), with every coupling capacitor of the sign-off SPEF
 counted twice on late paths and not at all on early ones. This is a bound
 on delay, not a noise sign-off, and glitches are not analysed. In run
-release-1.2 both levels meet it in both modes: setup +7.6 ps at the tile
-and +8.1 ps at the top, hold +2.0 ps at both (run crosstalk-3). The
+release-1.3 the tile and ECO 1's cluster meet it in both modes: setup
++7.6 ps at the tile and +8.1 ps at the top, hold +2.0 ps at both. The
 layouts reach that with clock nets at twice the spacing and the upper
 clock nets at four times, a threshold voltage ECO on the paths that miss
 setup under the bound and hold buffers at the endpoints that miss hold

@@ -744,3 +744,32 @@ figure                         source
 power ratios                   power of the final netlist on the bench runs
 SRAM timing                    single-corner model, estimate
 =============================  ============================================
+
+ECO 1
+-----
+
+ECO 1 adds the counter clears of the interface note (sections Counter
+clears and Revisions) to the frozen design as a functional ECO at the top.
+The tile is not touched, and the eight tiles keep release 1.2's views.
+``rtl/`` and ``tb/`` stay those of release 1.2, so that make still rebuilds
+its databases. The change lives in ``eco/eco1/``: the RTL and testbench
+patches, which make applies to a copy under ``build/``, the difference
+against the routed netlist, the layout script and their notes.
+
+* The patched RTL is synthesized with the frozen settings. Every end point
+  of its netlist is compared with the release 1.2 cluster's routed netlist,
+  by simulation and by proof, and only the cones of the changed end points
+  go into the layout, beside the logic that they join.
+* No start cell moves. The changed nets are routed incrementally, and setup
+  and hold are repaired on the ECO's paths only, under sign-off and under
+  the crosstalk bound.
+* The sign-off configuration ``twe_cluster_eco1`` includes the cluster's
+  locked limits. Its frozen table compares the layout with release 1.2's
+  for ports, clock tree, placement, pins, pin order and outline, and its
+  targets bound the cells added and nets rerouted by twice what the
+  synthesis changes.
+* The bench gains the run ``counter_clears`` (design review ECO-1 to ECO-7).
+
+Release 1.3 hands off the tile and ECO 1's cluster.
+
+.. include:: generated/eco.rst

@@ -471,7 +471,7 @@ def instances_fragment():
             planned[f"{level}.{check}"] = int(match.group(2))
         if level == CLUSTER:
             match = only_match(r"^(\S+): (\d+) placed cells without fill \((.*)\) and (\d+) macros$",
-                               [line for line in lines if "/twe_cluster/" in line.split(":")[0]], label, "the top's cells")
+                               [line for line in lines if f"/{FOLDER[CLUSTER]}/" in line.split(":")[0]], label, "the top's cells")
             top_def, top_cells, parts, _ = match.groups()
             classes = {}
             for part in parts.split(", "):
