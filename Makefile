@@ -1,5 +1,19 @@
 LEVEL ?= twe_tile
-BUILD := build/$(LEVEL)
+
+# GRADES
+# GRADE=900 builds the 900 MHz grade of the released function in folders,
+# configurations and hand-off folders of its own (LEVEL_900), from the same
+# floorplan; the 850 MHz grade keeps its names. The grade's clock periods and
+# interface budgets are set in constraints/grade_GRADE.sdc, which is read
+# ahead of each level's SDC, and its cluster places the grade's tile.
+GRADE ?= 850
+GRADES := 850 900
+GRADE_SUFFIX := $(if $(filter 850,$(GRADE)),,_$(GRADE))
+GRADE_SDC := constraints/grade_$(GRADE).sdc
+BUILD := build/$(LEVEL)$(GRADE_SUFFIX)
+TILE_BUILD := build/twe_tile$(GRADE_SUFFIX)
+TILE_SIGNOFF := build/signoff/twe_tile$(GRADE_SUFFIX)
+TILE_HANDOFF := build/handoff/twe_tile$(GRADE_SUFFIX)
 THREADS := 4
 SHELL := /bin/bash
 comma := ,
@@ -47,9 +61,13 @@ MACROS_twe_tile :=
 # The cluster reads the tile as a black box, from its abstract, timing views
 # and chain table, so the tile's RTL stays out. Every cluster stage depends on
 # those views.
-RTL_twe_cluster = rtl/twe_pkg.sv $(filter-out rtl/twe_pkg.sv rtl/twe_tile%,$(sort $(wildcard rtl/*.sv)))
-VIEWS_twe_cluster = build/twe_tile/twe_tile.lef $(foreach corner,ss tt ff,build/twe_tile/twe_tile_$(corner).lib) build/twe_tile/twe_tile.chains
-GDS_BLOCKS_twe_cluster = build/twe_tile/final.gds
+# The 900 MHz grade implements release 1.3's function, so its cluster reads
+# ECO 1's patched copy of the RTL (see eco/eco1/eco.mk).
+CLUSTER_RTL = rtl/twe_pkg.sv $(filter-out rtl/twe_pkg.sv rtl/twe_tile%,$(sort $(wildcard rtl/*.sv)))
+RTL_twe_cluster = $(if $(GRADE_SUFFIX),$(ECO1_RTL),$(CLUSTER_RTL))
+VIEWS_twe_cluster = $(TILE_BUILD)/twe_tile.lef $(foreach corner,ss tt ff,$(TILE_BUILD)/twe_tile_$(corner).lib) $(TILE_BUILD)/twe_tile.chains
+GDS_BLOCKS_twe_cluster = $(TILE_BUILD)/final.gds
+SOURCES_twe_cluster = $(if $(GRADE_SUFFIX),$(ECO1_SRC)/done)
 BLACKBOX_twe_cluster := twe_tile
 MACROS_twe_cluster := fakeram_256x64 fakeram_256x128
 
@@ -58,10 +76,11 @@ CLOCKS_twe_cluster := clk host_clk
 
 RTL = $(RTL_$(LEVEL))
 MACRO_LIBS = $(foreach macro,$(MACROS_$(LEVEL)),$(LIB_DIR)/$(macro).lib) \
-    $(foreach block,$(BLACKBOX_$(LEVEL)),$(wildcard build/$(block)/$(block)_ss.lib))
+    $(foreach block,$(BLACKBOX_$(LEVEL)),$(wildcard $(TILE_BUILD)/$(block)_ss.lib))
 MACRO_LEFS = $(foreach macro,$(MACROS_$(LEVEL)),$(PLATFORM_DIR)/lef/$(macro).lef) \
-    $(foreach block,$(BLACKBOX_$(LEVEL)),build/$(block)/$(block).lef)
+    $(foreach block,$(BLACKBOX_$(LEVEL)),$(TILE_BUILD)/$(block).lef)
 SDC_FUNC = constraints/$(LEVEL)_func.sdc
+SDC_FILES = $(GRADE_SDC) $(SDC_FUNC)
 
 # STAGES
 # The tile stitches its chains after global placement and goes on to the
@@ -83,7 +102,7 @@ endef
 $(foreach stage,$(STAGES),$(eval $(call link_stage,$(stage))))
 
 STAGE_SCRIPT = $(firstword $(wildcard flow/$(LEVEL)/$(1).tcl) flow/$(1).tcl)
-STAGE_COMMON = tools/tools.mk flow/stage.tcl flow/lib.tcl flow/$(LEVEL)/setup.tcl $(wildcard flow/$(LEVEL)/lib.tcl) $(wildcard $(SDC_FUNC)) $(wildcard tools/hooks/*.tcl) $(wildcard tools/hooks/$(LEVEL)/*.tcl) $(VIEWS_$(LEVEL))
+STAGE_COMMON = tools/tools.mk flow/stage.tcl flow/lib.tcl flow/$(LEVEL)/setup.tcl $(wildcard flow/$(LEVEL)/grade_$(GRADE).tcl) $(wildcard flow/$(LEVEL)/lib.tcl) $(wildcard $(SDC_FILES)) $(wildcard tools/hooks/*.tcl) $(wildcard tools/hooks/$(LEVEL)/*.tcl) $(VIEWS_$(LEVEL))
 stage_threads = $(if $(filter $(1),$(CORNER_STAGES)),$(ROUTE_THREADS),$(THREADS))
 stage_corners = $(if $(filter $(1),$(CORNER_STAGES)),ss ff,ss)
 stage_settings = $(LAYOUT_SETTINGS) $(if $(filter $(1),$(CORNER_STAGES)),$(FF_LIBS) $(ROUTE_THREADS))
@@ -101,6 +120,9 @@ export FLOW_DONT_USE := $(LAYOUT_DONT_USE)
 export FLOW_MACROS := $(MACROS_$(LEVEL))
 export FLOW_HARDENED := $(BLACKBOX_$(LEVEL))
 export FLOW_MACRO_LEFS = $(MACRO_LEFS)
+export FLOW_SDC = $(SDC_FILES)
+export FLOW_GRADE := $(GRADE)
+export FLOW_TILE_BUILD := $(TILE_BUILD)
 LAYOUT_SETTINGS = $(FLOW_PLATFORM) $(FLOW_CELL_LEFS) $(FLOW_LIBS) $(FLOW_DONT_USE) $(FLOW_MACROS) $(FLOW_HARDENED) $(THREADS)
 
 include tools/tools.mk
@@ -126,8 +148,8 @@ define write_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(BUILD)/synth.hash: FORCE | $(BUILD)/logs $(BUILD)/reports
-	$(call write_stamp,$(RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk $(VIEWS_$(LEVEL)),$(SS_LIBS) $(MACRO_LIBS) $(CELL_LEFS) $(SYNTH_DONT_USE) $(SYNTH_AIM) $(BLACKBOX_$(LEVEL)) $(THREADS))
+$(BUILD)/synth.hash: $(SOURCES_$(LEVEL)) FORCE | $(BUILD)/logs $(BUILD)/reports
+	$(call write_stamp,$(RTL) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(VIEWS_$(LEVEL)),$(SS_LIBS) $(MACRO_LIBS) $(CELL_LEFS) $(SYNTH_DONT_USE) $(SYNTH_AIM) $(BLACKBOX_$(LEVEL)) $(THREADS))
 
 $(BUILD)/synth.v: $(BUILD)/synth.hash
 	$(call run_synth)
@@ -162,11 +184,11 @@ $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
 # database, then repairs hold where an endpoint misses it under the bound.
 
 $(BUILD)/eco_swaps.hash: $(BUILD)/droute.odb FORCE
-	$(call write_stamp,$(BUILD)/droute.odb $(BUILD)/droute.def $(BUILD)/droute.spef flow/eco_swaps.tcl $(ECO_SCALE) $(SDC_FUNC) $(ECO_LEFS),$(ECO_LIBS) $(ECO_MARGIN) $(ROUTE_THREADS))
+	$(call write_stamp,$(BUILD)/droute.odb $(BUILD)/droute.def $(BUILD)/droute.spef flow/eco_swaps.tcl $(ECO_SCALE) $(SDC_FILES) $(ECO_LEFS),$(ECO_LIBS) $(ECO_MARGIN) $(ROUTE_THREADS))
 
 $(BUILD)/eco_swaps.txt: $(BUILD)/eco_swaps.hash
 	@echo "eco swaps"; ECO_OUT=$(BUILD)/eco ECO_MARGIN=$(ECO_MARGIN) ECO_LEFS='$(ECO_LEFS)' ECO_LIBS='$(ECO_LIBS)' \
-	ECO_DEF=$(BUILD)/droute.def ECO_SPEF=$(BUILD)/droute.spef ECO_SDC=$(SDC_FUNC) \
+	ECO_DEF=$(BUILD)/droute.def ECO_SPEF=$(BUILD)/droute.spef ECO_SDC='$(SDC_FILES)' \
 	ECO_PYTHON=$(PYTHON_EXE) ECO_SCALE=$(ECO_SCALE) \
 	openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco_swaps.tcl > $(BUILD)/logs/eco_swaps.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/eco_swaps.log; exit 1; }
@@ -191,7 +213,7 @@ gds: $(BUILD)/final.gds
 VIEW_CORNERS := ss tt ff
 VIEWS = $(BUILD)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(LEVEL)_$(corner).lib)
 
-$(BUILD)/$(LEVEL)_%.lib: $(BUILD)/final.odb flow/views.tcl flow/lib.tcl $(SDC_FUNC)
+$(BUILD)/$(LEVEL)_%.lib: $(BUILD)/final.odb flow/views.tcl flow/lib.tcl $(SDC_FILES) $(wildcard flow/$(LEVEL)/grade_$(GRADE).tcl)
 	$(call run_views,$*)
 
 $(BUILD)/$(LEVEL).lef: $(BUILD)/$(LEVEL)_ss.lib
@@ -207,8 +229,8 @@ equiv: $(BUILD)/$(EQ_STAGE).odb
 
 # SIGN-OFF
 # A level that is not placed yet is judged early on its synthesized netlist.
-SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
-SIGNOFF_DIR ?= build/signoff/$(LEVEL)
+SIGNOFF_CONFIG ?= signoff/$(LEVEL)$(GRADE_SUFFIX).toml
+SIGNOFF_DIR ?= build/signoff/$(LEVEL)$(GRADE_SUFFIX)
 EARLY_twe_tile = placed
 EARLY_twe_cluster = synth
 EARLY_INPUT = $(if $(filter synth,$(EARLY_$(LEVEL))),$(BUILD)/synth.v,$(BUILD)/$(EARLY_$(LEVEL)).def)
@@ -267,14 +289,29 @@ check_floorplan_faults: $(BUILD)/placed.odb
 	done
 	@echo "floorplan check rejects the planted faults: $(PLANTED_FAULTS)"
 
+# PATH CLASSES
+# The worst setup path of each class at SS on one stage's layout (PATHS_STAGE),
+# with the flow's wire estimate before routing and the stage's extraction after.
+PATHS_STAGE ?= placed
+PATHS_SPEF = $(wildcard $(BUILD)/$(PATHS_STAGE).spef)
+.PHONY: paths
+
+paths: $(BUILD)/$(PATHS_STAGE).odb
+	PATHS_DEF=$(BUILD)/$(PATHS_STAGE).def PATHS_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
+	    PATHS_LIBS='$(SS_LIBS) $(MACRO_LIBS)' PATHS_SDC='$(SDC_FILES)' PATHS_SPEF='$(PATHS_SPEF)' \
+	    PATHS_TREE=$(if $(filter $(PATHS_STAGE),floorplan scan grid global chains repair placed),0,1) PATHS_PLATFORM=$(PLATFORM_DIR) \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) scripts/path_classes.tcl > $(BUILD)/reports/paths.$(PATHS_STAGE).log 2>&1 \
+	    || { tail -20 $(BUILD)/reports/paths.$(PATHS_STAGE).log; exit 1; }
+	@grep -m 6 ' ps  \| no path' $(BUILD)/reports/paths.$(PATHS_STAGE).log
+
 # PICTURE
 image: $(BUILD)/placed.odb
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/placed.def IMAGE_FILE=doc/images/$(LEVEL)_placed.png \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/placed.def IMAGE_FILE=doc/images/$(LEVEL)$(GRADE_SUFFIX)_placed.png \
 	    openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD)/logs/image.log 2>&1 \
 	    || { tail $(BUILD)/logs/image.log; exit 1; }
 
 image_routed: $(BUILD)/final.odb
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/final.def IMAGE_FILE=doc/images/$(LEVEL)_routed.png \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/final.def IMAGE_FILE=doc/images/$(LEVEL)$(GRADE_SUFFIX)_routed.png \
 	    openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD)/logs/image_routed.log 2>&1 \
 	    || { tail $(BUILD)/logs/image_routed.log; exit 1; }
 
@@ -422,7 +459,7 @@ xcheck:
 # The views handed to chip integration, from the last routed layout and the
 # parasitics of the level's whole sign-off run. The platform's extraction
 # rules have a single corner, so one SPEF serves SS, TT and FF.
-HANDOFF ?= build/handoff/$(LEVEL)
+HANDOFF ?= build/handoff/$(LEVEL)$(GRADE_SUFFIX)
 HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(BUILD)/handoff_sdc/$(LEVEL)_$(mode).sdc)
 
 handoff: $(BUILD)/final.gds $(VIEWS) $(HANDOFF_SDC)
@@ -441,13 +478,13 @@ handoff: $(BUILD)/final.gds $(VIEWS) $(HANDOFF_SDC)
 # out against its reference register.
 resolve_libs = $($(1)_LIBS) \
     $(foreach macro,$(MACROS_$(LEVEL)),$(LIB_DIR)/$(macro).lib) \
-    $(foreach block,$(BLACKBOX_$(LEVEL)),build/$(block)/$(block)_$(subst S,s,$(subst F,f,$(1))).lib)
+    $(foreach block,$(BLACKBOX_$(LEVEL)),$(TILE_BUILD)/$(block)_$(subst S,s,$(subst F,f,$(1))).lib)
 RESOLVE_SPEF = $(foreach corner,SS FF,$(SIGNOFF_DIR)/parasitics/$(corner).spef)
 
-$(BUILD)/handoff_sdc/$(LEVEL)_%.sdc: constraints/$(LEVEL)_%.sdc scripts/resolve_sdc.tcl $(BUILD)/final.odb $(RESOLVE_SPEF) \
+$(BUILD)/handoff_sdc/$(LEVEL)_%.sdc: constraints/$(LEVEL)_%.sdc $(GRADE_SDC) scripts/resolve_sdc.tcl $(BUILD)/final.odb $(RESOLVE_SPEF) \
     $(VIEWS_$(LEVEL))
 	@mkdir -p $(dir $@)
-	RESOLVE_LEVEL=$(LEVEL) RESOLVE_SDC=$< RESOLVE_OUTPUT=$@ RESOLVE_DEF=$(BUILD)/final.def \
+	RESOLVE_LEVEL=$(LEVEL) RESOLVE_SDC=$< RESOLVE_GRADE_SDC=$(GRADE_SDC) RESOLVE_OUTPUT=$@ RESOLVE_DEF=$(BUILD)/final.def \
 	    RESOLVE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
 	    RESOLVE_LIBS_SS='$(call resolve_libs,SS)' RESOLVE_LIBS_FF='$(call resolve_libs,FF)' \
 	    RESOLVE_SPEF_SS=$(SIGNOFF_DIR)/parasitics/SS.spef RESOLVE_SPEF_FF=$(SIGNOFF_DIR)/parasitics/FF.spef \
@@ -466,7 +503,7 @@ CI_LEVELS := twe_tile twe_cluster
 
 ci: tools_present
 	$(MAKE) eco_sources
-	$(MAKE) -j4 $(foreach level,$(CI_LEVELS),ci_bench_$(level)) ci_bench_eco ci_flow
+	$(MAKE) -j5 $(foreach level,$(CI_LEVELS),ci_bench_$(level)) ci_bench_eco ci_flow ci_grade
 
 $(foreach level,$(CI_LEVELS),ci_bench_$(level)): ci_bench_%: | build
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/$*.ci \
@@ -478,6 +515,22 @@ ci_bench_eco: | build
 	signoff run signoff/twe_cluster_eco1.toml --only lock,design,bench --out build/signoff/twe_cluster_eco1.ci \
 	    > build/signoff_twe_cluster_eco1.ci.log 2>&1 || { tail -40 build/signoff_twe_cluster_eco1.ci.log; exit 1; }
 	tail -6 build/signoff_twe_cluster_eco1.ci.log
+
+# The 900 MHz grade: the lock, design and bench checks of both its
+# configurations, the bench with the core clock at 1.111 ns, and the early
+# sign-off of its tile on its synthesized netlist.
+GRADE_CONFIGS := twe_tile_900 twe_cluster_900
+.PHONY: ci_grade $(addprefix ci_bench_,$(GRADE_CONFIGS))
+ci_grade: $(addprefix ci_bench_,$(GRADE_CONFIGS))
+	$(MAKE) synth LEVEL=twe_tile GRADE=900
+	signoff run signoff/twe_tile_900.toml --early build/twe_tile_900/synth.v --out build/signoff/twe_tile_900.early \
+	    > build/signoff_twe_tile_900.early.log 2>&1 || { tail -40 build/signoff_twe_tile_900.early.log; exit 1; }
+	tail -6 build/signoff_twe_tile_900.early.log
+
+$(addprefix ci_bench_,$(GRADE_CONFIGS)): ci_bench_%: | build
+	signoff run signoff/$*.toml --only lock,design,bench --out build/signoff/$*.ci \
+	    > build/signoff_$*.ci.log 2>&1 || { tail -40 build/signoff_$*.ci.log; exit 1; }
+	tail -6 build/signoff_$*.ci.log
 
 ci_flow:
 	$(MAKE) place LEVEL=twe_tile

@@ -1,6 +1,13 @@
 # Units are ps and fF, as in the ASAP7 Liberty.
 source /opt/signoff/sdc.tcl
 
+# GRADE
+# The clock periods and the interface budgets are the grade's, from
+# constraints/grade_850.sdc or grade_900.sdc, read ahead of this file.
+if {![info exists grade_clk_period]} {
+    error "no grade: read constraints/grade_GRADE.sdc ahead of this SDC"
+}
+
 # CLOCKS
 # The tester shifts both domains at 100 MHz.
 create_clock -name clk -period 10000 [get_ports clk]
@@ -70,16 +77,16 @@ set_input_delay {*}$host_side -min 0 -add_delay [get_ports scan_en]
 # the pin.
 set_input_delay {*}$core_side 0 [get_ports rst_n]
 set_input_delay {*}$host_side 0 [get_ports host_rst_n]
-set_max_delay 1176 -from [get_ports rst_n]
+set_max_delay $grade_clk_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay 1600 -from [get_ports host_rst_n]
+set_max_delay $grade_host_clk_period -from [get_ports host_rst_n]
 set_false_path -hold -from [get_ports host_rst_n]
 
 # CLOCK DOMAIN CROSSINGS
 # The two domains stay asynchronous while shifting. No chain changes clock,
 # so only the functional crossings remain. They are bounded by the shift
 # period, as in the functional mode by the shorter period, since a bound of
-# 1176 ps would leave the send FIFO's words no time against the 5000 ps
+# one core period would leave the send FIFO's words no time against the 5000 ps
 # output budget of host_tx_data. Hold has no meaning between unrelated edges.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks host_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks host_clk]

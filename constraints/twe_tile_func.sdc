@@ -1,8 +1,15 @@
 # Units are ps and fF, as in the ASAP7 Liberty.
 source /opt/signoff/sdc.tcl
 
+# GRADE
+# The clock periods and the interface budgets are the grade's, from
+# constraints/grade_850.sdc or grade_900.sdc, read ahead of this file.
+if {![info exists grade_clk_period]} {
+    error "no grade: read constraints/grade_GRADE.sdc ahead of this SDC"
+}
+
 # CLOCK CLK
-create_clock -name clk -period 1176 [get_ports clk]
+create_clock -name clk -period $grade_clk_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -28,10 +35,11 @@ set outputs [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 $outputs
 
+set exchange_budget [expr {ceil($grade_tile_exchange_share * $grade_clk_period)}]
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 765 $inputs
+set_input_delay {*}$outside -max $exchange_budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 765 $outputs
+set_output_delay {*}$outside -max $exchange_budget $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # WHOLE-TILE CLOCK GATE

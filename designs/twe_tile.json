@@ -81,6 +81,7 @@
   "flow": {
     "config": "flow/twe_tile/setup.tcl",
     "sdc": [
+      "constraints/grade_850.sdc",
       "constraints/twe_tile_func.sdc"
     ]
   },

@@ -31,13 +31,23 @@ set db_block [ord::get_db_block]
 set unit [$tech getDbUnitsPerMicron]
 set first_level [[$tech findLayer $block(min_layer)] getRoutingLevel]
 set last_level [[$tech findLayer $block(max_layer)] getRoutingLevel]
+# A level may keep the wider spacing to the clock layers alone
+# (block(clock_spacing_layers), as FIRST-LAST), where the tree runs, and
+# leave the pin hookups below them at the signal spacing.
+set spaced_first $first_level
+set spaced_last $last_level
+if {[info exists block(clock_spacing_layers)]} {
+    lassign [split $block(clock_spacing_layers) -] spaced_bottom spaced_top
+    set spaced_first [[$tech findLayer $spaced_bottom] getRoutingLevel]
+    set spaced_last [[$tech findLayer $spaced_top] getRoutingLevel]
+}
 set clock_widths {}
 set clock_spacings {}
 set upper_spacings {}
 foreach layer [$tech getLayers] {
     if {[$layer getType] ne "ROUTING"} continue
     set level [$layer getRoutingLevel]
-    set signal [expr {$level >= $first_level && $level <= $last_level}]
+    set signal [expr {$level >= $spaced_first && $level <= $spaced_last}]
     set spacing [expr {double([$layer getSpacing]) / $unit}]
     lappend clock_widths [$layer getName] [expr {double([$layer getWidth]) / $unit}]
     lappend clock_spacings [$layer getName] [expr {($signal ? 2.0 : 1.0) * $spacing}]

@@ -30,7 +30,9 @@ read_parasitics $out
 # The port budgets follow the routed tree. The parasitics are read again
 # once the SDC has asked for arrivals, so that every net keeps them.
 set ::clock_tree_built 1
-read_sdc $env(ECO_SDC)
+foreach sdc $env(ECO_SDC) {
+    read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 read_parasitics $out
 puts [format "before: worst setup slack %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]

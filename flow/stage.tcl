@@ -9,10 +9,16 @@ set corners [expr {[info exists env(FLOW_CORNERS)] ? $env(FLOW_CORNERS) : "ss"}]
 
 # SETTINGS
 set block(top) $level
-set block(sdc) [list constraints/${level}_func.sdc]
+# The grade's periods and budgets, then the level's functional SDC.
+set block(sdc) $env(FLOW_SDC)
 set block(macros) $env(FLOW_MACROS)
 set block(hardened) $env(FLOW_HARDENED)
 source $flow_dir/$level/setup.tcl
+# A grade other than 850 MHz may change settings in a file of its own.
+set grade_settings $flow_dir/$level/grade_$env(FLOW_GRADE).tcl
+if {[file exists $grade_settings]} {
+    source $grade_settings
+}
 
 # DESIGN
 if {$stage eq "floorplan"} {

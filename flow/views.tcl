@@ -10,10 +10,16 @@ set corners [list $corner]
 
 # SETTINGS
 set block(top) $level
-set block(sdc) [list constraints/${level}_func.sdc]
+# The grade's periods and budgets, then the level's functional SDC.
+set block(sdc) $env(FLOW_SDC)
 set block(macros) $env(FLOW_MACROS)
 set block(hardened) $env(FLOW_HARDENED)
 source $flow_dir/$level/setup.tcl
+# A grade other than 850 MHz may change settings in a file of its own.
+set grade_settings $flow_dir/$level/grade_$env(FLOW_GRADE).tcl
+if {[file exists $grade_settings]} {
+    source $grade_settings
+}
 
 # DESIGN AT ONE CORNER
 # Each corner's view is written in a session of its own. With several corners
@@ -28,15 +34,17 @@ if {[info exists env(FLOW_HOOKS)] && [file exists $env(FLOW_HOOKS)/stage_begin.t
 # The model would count the driving cell of the clock port into every arc,
 # and the top drives the pins itself.
 file mkdir $build/views
-set sdc_file $build/views/[file tail [lindex $block(sdc) 0]]
-set source [open [lindex $block(sdc) 0]]
+set sdc_file $build/views/[file tail [lindex $block(sdc) end]]
 set target [open $sdc_file w]
-while {[gets $source line] >= 0} {
-    if {![string match "set_driving_cell *" [string trim $line]]} {
-        puts $target $line
+foreach sdc $block(sdc) {
+    set source [open $sdc]
+    while {[gets $source line] >= 0} {
+        if {![string match "set_driving_cell *" [string trim $line]]} {
+            puts $target $line
+        }
     }
+    close $source
 }
-close $source
 close $target
 set ::clock_tree_built 1
 read_sdc $sdc_file

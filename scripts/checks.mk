@@ -9,15 +9,17 @@ CHECK_OPENROAD := openroad -no_init -no_splash -exit
 # take its folders from here. A second layout of the cluster, such as ECO 1's,
 # sets them to its own layout, sign-off run, hand-off and sources, together
 # with BUILD, SIGNOFF_DIR and HANDOFF.
-CLUSTER_BUILD ?= build/twe_cluster
-CLUSTER_SIGNOFF ?= build/signoff/twe_cluster
-CLUSTER_HANDOFF ?= build/handoff/twe_cluster
-CLUSTER_RTL_DIR ?= rtl
-CLUSTER_TB_DIR ?= tb
-CLUSTER_DESIGN ?= design.json
-CLUSTER_CONFIG ?= signoff/twe_cluster.toml
-level_build = $(if $(filter twe_cluster,$(1)),$(CLUSTER_BUILD),build/$(1))
-level_handoff = $(if $(filter twe_cluster,$(1)),$(CLUSTER_HANDOFF),build/handoff/$(1))
+# The 900 MHz grade's cluster implements ECO 1's sources, and the tile's
+# folders follow the grade (TILE_BUILD, TILE_SIGNOFF, TILE_HANDOFF).
+CLUSTER_BUILD ?= build/twe_cluster$(GRADE_SUFFIX)
+CLUSTER_SIGNOFF ?= build/signoff/twe_cluster$(GRADE_SUFFIX)
+CLUSTER_HANDOFF ?= build/handoff/twe_cluster$(GRADE_SUFFIX)
+CLUSTER_RTL_DIR ?= $(if $(GRADE_SUFFIX),$(ECO1_SRC)/rtl,rtl)
+CLUSTER_TB_DIR ?= $(if $(GRADE_SUFFIX),$(ECO1_SRC)/tb,tb)
+CLUSTER_DESIGN ?= $(if $(GRADE_SUFFIX),designs/twe_cluster$(GRADE_SUFFIX).json,design.json)
+CLUSTER_CONFIG ?= signoff/twe_cluster$(GRADE_SUFFIX).toml
+level_build = $(if $(filter twe_cluster,$(1)),$(CLUSTER_BUILD),$(TILE_BUILD))
+level_handoff = $(if $(filter twe_cluster,$(1)),$(CLUSTER_HANDOFF),$(TILE_HANDOFF))
 cluster_sources = $(patsubst rtl/%,$(CLUSTER_RTL_DIR)/%,$(patsubst tb/%,$(CLUSTER_TB_DIR)/%,$(1)))
 
 # A level is judged on its newest layout from placement on, and the scan
@@ -29,10 +31,10 @@ SCAN_CHECK_STAGES := chains repair placed cts groute droute final
 stage_files = $(wildcard $(foreach stage,$(2),$(1)/$(stage).$(3)))
 latest = $(if $(call stage_files,$(1),$(2),$(3)),$(firstword $(shell ls -t $(call stage_files,$(1),$(2),$(3)))))
 
-TILE_DEF = $(call latest,build/twe_tile,$(LAYOUT_CHECK_STAGES),def)
+TILE_DEF = $(call latest,$(TILE_BUILD),$(LAYOUT_CHECK_STAGES),def)
 CLUSTER_DEF = $(call latest,$(CLUSTER_BUILD),$(LAYOUT_CHECK_STAGES),def)
 LEVEL_DESIGN = $(or $(call latest,$(BUILD),$(LAYOUT_CHECK_STAGES),def),$(wildcard $(BUILD)/synth.v))
-CLUSTER_MACRO_LEFS = $(foreach macro,$(MACROS_twe_cluster),$(PLATFORM_DIR)/lef/$(macro).lef) build/twe_tile/twe_tile.lef
+CLUSTER_MACRO_LEFS = $(foreach macro,$(MACROS_twe_cluster),$(PLATFORM_DIR)/lef/$(macro).lef) $(TILE_BUILD)/twe_tile.lef
 
 SCAN_CHAINS_twe_tile := 8
 SCAN_CHAINS_twe_cluster := 10
@@ -106,7 +108,7 @@ check_slvt:
 INSTANCES_RUN = $(CHECK_PYTHON) scripts/checks/instances.py --lef $(CELL_LEFS) $(wildcard $(CLUSTER_MACRO_LEFS)) --tile-def
 
 check_instances:
-	$(call run_check,$(LEVEL).instances,$(CHECKS_OUT)/instances.log,$(INSTANCES_RUN) $(or $(TILE_DEF),build/twe_tile/placed.def) \
+	$(call run_check,$(LEVEL).instances,$(CHECKS_OUT)/instances.log,$(INSTANCES_RUN) $(or $(TILE_DEF),$(TILE_BUILD)/placed.def) \
 	    $(if $(filter twe_cluster,$(LEVEL)),--cluster-def $(or $(CLUSTER_DEF),$(CLUSTER_BUILD)/placed.def)))
 
 # UTILIZATION AND CHANNELS
@@ -114,7 +116,7 @@ UTILIZATION_RUN = CHECK_LEVEL=twe_tile $(CHECK_OPENROAD) scripts/checks/utilizat
 CHANNELS_RUN = FLOW_MACRO_LEFS='$(CLUSTER_MACRO_LEFS)' $(CHECK_OPENROAD) scripts/checks/channels.tcl
 
 check_utilization:
-	$(call run_check,twe_tile.utilization,$(CHECKS_OUT)/utilization.log,CHECK_DEF=$(or $(TILE_DEF),build/twe_tile/placed.def) $(UTILIZATION_RUN))
+	$(call run_check,twe_tile.utilization,$(CHECKS_OUT)/utilization.log,CHECK_DEF=$(or $(TILE_DEF),$(TILE_BUILD)/placed.def) $(UTILIZATION_RUN))
 
 check_channels:
 	$(call run_check,twe_cluster.channels,$(CHECKS_OUT)/channels.log,CHECK_DEF=$(or $(CLUSTER_DEF),$(CLUSTER_BUILD)/placed.def) $(CHANNELS_RUN))
@@ -160,7 +162,7 @@ check_scan:
 # BAD INPUTS
 # Each check meets a copy of a real input with one fault planted by a
 # generator in tests/cases/.
-FAULT_TILE_DEF = $(or $(TILE_DEF),build/twe_tile/placed.def)
+FAULT_TILE_DEF = $(or $(TILE_DEF),$(TILE_BUILD)/placed.def)
 FAULT_CLUSTER_DEF = $(or $(CLUSTER_DEF),$(CLUSTER_BUILD)/placed.def)
 FAULT_SCAN_NETLIST = $(call scan_netlist_$(SCAN_FROM),twe_tile)
 FAULT_SCAN_DEF = $(call scandef_$(SCAN_FROM),twe_tile)
@@ -215,15 +217,15 @@ check_faults_scan:
 POWER_OUT = $(CHECKS_OUT)/power
 POWER_RUNS := workload two_tiles idle
 POWER_PARTS := top tile
-POWER_NETLISTS = $(CLUSTER_BUILD)/final.v build/twe_tile/final.v
+POWER_NETLISTS = $(CLUSTER_BUILD)/final.v $(TILE_BUILD)/final.v
 POWER_DEF_top = $(CLUSTER_BUILD)/final.def
-POWER_DEF_tile = build/twe_tile/final.def
+POWER_DEF_tile = $(TILE_BUILD)/final.def
 POWER_SPEF_top = $(CLUSTER_SIGNOFF)/parasitics/TT.spef
-POWER_SPEF_tile = build/signoff/twe_tile/parasitics/TT.spef
+POWER_SPEF_tile = $(TILE_SIGNOFF)/parasitics/TT.spef
 POWER_MACRO_LEFS_top = $(CLUSTER_MACRO_LEFS)
-POWER_MACRO_LIBS_top = $(foreach macro,$(MACROS_twe_cluster),$(LIB_DIR)/$(macro).lib) build/twe_tile/twe_tile_tt.lib
-POWER_SDC_top = constraints/twe_cluster_func.sdc
-POWER_SDC_tile = constraints/twe_tile_func.sdc
+POWER_MACRO_LIBS_top = $(foreach macro,$(MACROS_twe_cluster),$(LIB_DIR)/$(macro).lib) $(TILE_BUILD)/twe_tile_tt.lib
+POWER_SDC_top = $(GRADE_SDC) constraints/twe_cluster_func.sdc
+POWER_SDC_tile = $(GRADE_SDC) constraints/twe_tile_func.sdc
 # Eight register reads ahead of the idle window write every entry of both
 # host link FIFOs, whose storage has no reset.
 POWER_PROLOGUE_idle := +prologue_reads=8
@@ -288,7 +290,7 @@ $(POWER_OUT)/%.tile.saif: $(POWER_OUT)/%.top.saif
 power_unknown = $(CHECK_PYTHON) scripts/checks/power_unknown.py --saif $(POWER_OUT)/$(1).$(2).saif \
     --netlist $(POWER_NETLIST_$(2)) --cells $(POWER_OUT)/cells.v --list $(POWER_OUT)/$(1).$(2).unknown
 POWER_NETLIST_top = $(CLUSTER_BUILD)/final.v
-POWER_NETLIST_tile = build/twe_tile/final.v
+POWER_NETLIST_tile = $(TILE_BUILD)/final.v
 
 $(POWER_OUT)/%.unknown.log: $(POWER_OUT)/%.top.saif $(POWER_OUT)/%.tile.saif
 	@{ $(call power_unknown,$*,top) --title "$* top" --macros $$(cat $(POWER_OUT)/macro.models) $(POWER_NETLIST_tile) \
@@ -311,7 +313,7 @@ power_count_tile = $$(wc -w < $(POWER_OUT)/block.scopes)
 define power_run
 POWER_NAME=twe_cluster.power POWER_RUN=$(2) POWER_SAIF=$(3) POWER_RESULT=$(4) POWER_COUNT=$(power_count_$(1)) \
     POWER_DEF=$(POWER_DEF_$(1)) POWER_SPEF='$(POWER_SPEF_$(1))' POWER_LIBS='$(TT_LIBS) $(POWER_MACRO_LIBS_$(1))' \
-    POWER_MACRO_LEFS='$(POWER_MACRO_LEFS_$(1))' POWER_SDC=$(POWER_SDC_$(1)) \
+    POWER_MACRO_LEFS='$(POWER_MACRO_LEFS_$(1))' POWER_SDC='$(POWER_SDC_$(1))' \
     $(CHECK_OPENROAD) scripts/checks/power.tcl > $(4).log 2>&1 \
     || { grep '^CHECK' $(4).log || echo "CHECK twe_cluster.power: FAIL not measured: see $(4).log"; exit 1; }
 endef
@@ -380,18 +382,19 @@ check_flat: check_flat_SS check_flat_FF
 check_flat_SS check_flat_FF: check_flat_%:
 	@mkdir -p $(FLAT_OUT)
 	$(call run_check,twe_cluster.flat_$*,$(FLAT_OUT)/$*.log,FLAT_CORNER=$* FLAT_LIBS='$(FLAT_LIBS_$*)' \
-	    FLAT_TILE_DIR=build/signoff/twe_tile FLAT_TOP_DIR=$(CLUSTER_SIGNOFF) \
+	    FLAT_TILE_DIR=$(TILE_SIGNOFF) FLAT_TOP_DIR=$(CLUSTER_SIGNOFF) \
 	    FLAT_SDC=$(FLAT_SDC) sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl)
 
-# The bad input is the functional SDC with clk cut from 1,176 to 1,000 ps,
-# which the tile's E2 paths cannot meet.
+# The bad input is the functional SDC with clk cut from the grade's period
+# (1,176 or 1,111 ps) to 1,000 ps, which the tile's E2 paths cannot meet.
+FLAT_PERIOD = $(shell sed -n 's/^set grade_clk_period \([0-9]*\)$$/\1/p' $(GRADE_SDC))
 check_faults_flat:
 	@mkdir -p $(FLAT_OUT)/fault
-	sed 's/^create_clock -name clk -period 1176\(\.0*\)\? /create_clock -name clk -period 1000 /' $(FLAT_SDC) > $(FLAT_OUT)/fault/fast.sdc
+	sed 's/^create_clock -name clk -period $(FLAT_PERIOD)\(\.0*\)\? /create_clock -name clk -period 1000 /' $(FLAT_SDC) > $(FLAT_OUT)/fault/fast.sdc
 	@grep -q '^create_clock -name clk -period 1000 ' $(FLAT_OUT)/fault/fast.sdc \
-	    || { echo "CHECK fault.twe_cluster.flat_SS: FAIL no clk of 1176 ps in $(FLAT_SDC) to cut"; exit 1; }
+	    || { echo "CHECK fault.twe_cluster.flat_SS: FAIL no clk of $(FLAT_PERIOD) ps in $(FLAT_SDC) to cut"; exit 1; }
 	$(call expect_failure,twe_cluster.flat_SS,$(FLAT_OUT)/fault/SS.log,FLAT_CORNER=SS FLAT_LIBS='$(FLAT_LIBS_SS)' \
-	    FLAT_TILE_DIR=build/signoff/twe_tile FLAT_TOP_DIR=$(CLUSTER_SIGNOFF) \
+	    FLAT_TILE_DIR=$(TILE_SIGNOFF) FLAT_TOP_DIR=$(CLUSTER_SIGNOFF) \
 	    FLAT_SDC=$(FLAT_OUT)/fault/fast.sdc sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl)
 
 # The bad input for the port paths is the functional SDC without its port
@@ -400,7 +403,7 @@ check_faults_flat:
 check_faults_flat_ports:
 	@mkdir -p $(FLAT_OUT)/fault
 	$(CHECK_PYTHON) tests/cases/no_port_delays.py $(FLAT_SDC) $(FLAT_OUT)/fault/no_ports.sdc
-	@if FLAT_CORNER=SS FLAT_LIBS='$(FLAT_LIBS_SS)' FLAT_TILE_DIR=build/signoff/twe_tile FLAT_TOP_DIR=$(CLUSTER_SIGNOFF) \
+	@if FLAT_CORNER=SS FLAT_LIBS='$(FLAT_LIBS_SS)' FLAT_TILE_DIR=$(TILE_SIGNOFF) FLAT_TOP_DIR=$(CLUSTER_SIGNOFF) \
 	    FLAT_SDC=$(FLAT_OUT)/fault/no_ports.sdc sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl \
 	    > $(FLAT_OUT)/fault/no_ports.log 2>&1; then status=0; else status=1; fi; \
 	if [ $$status = 1 ] && grep -q '^CHECK twe_cluster.flat_setup_SS: FAIL not measured: no timed path into an output port' \
@@ -419,7 +422,7 @@ check_faults_skew:
 	  echo 'set_timing_derate -early -clock -cell_delay 2.0 [get_cells u_tile_3/*]'; \
 	  echo 'set_timing_derate -late -clock -cell_delay 2.0 [get_cells u_tile_3/*]'; } > $(FLAT_OUT)/fault/slow_tile.sdc
 	$(call expect_failure,twe_cluster.tile_skew_SS,$(FLAT_OUT)/fault/skew.log,FLAT_CORNER=SS FLAT_LIBS='$(FLAT_LIBS_SS)' \
-	    FLAT_TILE_DIR=build/signoff/twe_tile FLAT_TOP_DIR=$(CLUSTER_SIGNOFF) \
+	    FLAT_TILE_DIR=$(TILE_SIGNOFF) FLAT_TOP_DIR=$(CLUSTER_SIGNOFF) \
 	    FLAT_SDC=$(FLAT_OUT)/fault/slow_tile.sdc sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl)
 	@grep '^CHECK twe_cluster.tile_skew_SS: FAIL [0-9]' $(FLAT_OUT)/fault/skew.log \
 	    || { echo "CHECK fault.twe_cluster.tile_skew_SS: FAIL the skew line did not fail, see $(FLAT_OUT)/fault/skew.log"; exit 1; }
@@ -431,7 +434,7 @@ check_faults_skew:
 # SDC as sign-off, so their worst slack must agree with sign-off's figure to
 # within HANDOFF_TOLERANCE_PS.
 HANDOFF_IN ?= $(HANDOFF)
-HANDOFF_TILE_IN ?= build/handoff/twe_tile
+HANDOFF_TILE_IN ?= $(TILE_HANDOFF)
 HANDOFF_OUT = $(CHECKS_OUT)/handoff
 HANDOFF_TOLERANCE_PS := 2
 HANDOFF_SIGNOFF ?= $(SIGNOFF_DIR)/report.json
@@ -546,16 +549,16 @@ CROSSTALK_PARASITICS = $(SIGNOFF_DIR)/parasitics
 CROSSTALK_REPORT = $(SIGNOFF_DIR)/report.json
 CROSSTALK_BLOCK_twe_cluster := twe_tile
 crosstalk_libs = $($(1)_LIBS) $(if $(MACROS_$(LEVEL)),$(HANDOFF_SRAM_LIBS)) \
-    $(foreach block,$(CROSSTALK_BLOCK_$(LEVEL)),build/$(block)/$(block)_$(call lower,$(1)).lib)
+    $(foreach block,$(CROSSTALK_BLOCK_$(LEVEL)),$(TILE_BUILD)/$(block)_$(call lower,$(1)).lib)
 CROSSTALK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(if $(MACROS_$(LEVEL)),$(HANDOFF_SRAM_LEFS)) \
-    $(foreach block,$(CROSSTALK_BLOCK_$(LEVEL)),build/$(block)/$(block).lef)
+    $(foreach block,$(CROSSTALK_BLOCK_$(LEVEL)),$(TILE_BUILD)/$(block).lef)
 
 # Run as $(call crosstalk_run,FOLDER,SESSION,SPEF,EXTRA): the scaled copies
 # and the net list are written to FOLDER, then the session is timed.
 crosstalk_mode = $(word 2,$(subst _, ,$(1)))
 crosstalk_corner = $(lastword $(subst _, ,$(1)))
 crosstalk_inputs = $(CROSSTALK_DEF) $(CROSSTALK_PARASITICS)/$(call crosstalk_corner,$(1)).spef $(CROSSTALK_REPORT) \
-    $(call crosstalk_libs,$(call crosstalk_corner,$(1))) $(CROSSTALK_LEFS) constraints/$(LEVEL)_$(call crosstalk_mode,$(1)).sdc
+    $(call crosstalk_libs,$(call crosstalk_corner,$(1))) $(CROSSTALK_LEFS) $(GRADE_SDC) constraints/$(LEVEL)_$(call crosstalk_mode,$(1)).sdc
 require_inputs = for input in $(2); do \
 	    test -f $$input || { echo "CHECK $(1): FAIL not measured: no $$input"; exit 1; }; \
 	done
@@ -568,7 +571,7 @@ $(CHECK_PYTHON) scripts/checks/scale_coupling.py --name $(LEVEL).crosstalk_$(2) 
     --factor $(CROSSTALK_EARLY_FACTOR) --output $(1)/$(2).early.spef && \
 CROSSTALK_LEVEL=$(LEVEL) CROSSTALK_MODE=$(call crosstalk_mode,$(2)) CROSSTALK_CORNER=$(call crosstalk_corner,$(2)) \
     CROSSTALK_LIBS='$(call crosstalk_libs,$(call crosstalk_corner,$(2)))' CROSSTALK_LEFS='$(CROSSTALK_LEFS)' \
-    CROSSTALK_DEF=$(CROSSTALK_DEF) CROSSTALK_SDC=constraints/$(LEVEL)_$(call crosstalk_mode,$(2)).sdc \
+    CROSSTALK_DEF=$(CROSSTALK_DEF) CROSSTALK_SDC=constraints/$(LEVEL)_$(call crosstalk_mode,$(2)).sdc CROSSTALK_GRADE_SDC=$(GRADE_SDC) \
     CROSSTALK_LATE_SPEF=$(1)/$(2).late.spef CROSSTALK_EARLY_SPEF=$(1)/$(2).early.spef \
     CROSSTALK_LATE_FACTOR=$(CROSSTALK_LATE_FACTOR) CROSSTALK_EARLY_FACTOR=$(CROSSTALK_EARLY_FACTOR) \
     CROSSTALK_NETS=$(1)/$(2).nets CROSSTALK_REPORT=$(CROSSTALK_REPORT) $(4) \

@@ -67,11 +67,11 @@ load_ff = 4
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/twe_cluster_func.sdc"]
+sdc = ["constraints/grade_850.sdc", "constraints/twe_cluster_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/twe_cluster_shift.sdc"]
+sdc = ["constraints/grade_850.sdc", "constraints/twe_cluster_shift.sdc"]
 
 # POWER
 # Full load is the workload's steady state, between its two PERF reads.

@@ -14,15 +14,12 @@ what = "unread_input"
 names = ["issue_instr[59]", "issue_instr[60]", "issue_instr[61]", "issue_instr[62]", "issue_instr[63]"]
 reason = "the instruction word's reserved bits 63:62 and import_source 61:59, which only the top's import select reads"
 
-# PORT BUDGETS
-# Every signal port is an exchange port with 65% of the period outside the
-# tile. The spine drives each input through a BUFx2 and loads each output
-# with about 4 fF.
+# PORT MODEL
+# The spine drives each input through a BUFx2 and loads each output with
+# about 4 fF. The budgets are each grade's, in its own configuration.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0, 0.765]
-output_ns = [0, 0.765]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 

@@ -20,11 +20,11 @@ model = ["tb/models/fakeram_256x128.sv"]
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/twe_tile_func.sdc"]
+sdc = ["constraints/grade_850.sdc", "constraints/twe_tile_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/twe_tile_shift.sdc"]
+sdc = ["constraints/grade_850.sdc", "constraints/twe_tile_shift.sdc"]
 
 # PORT BUDGETS
 # Every tile signal port is an exchange port, with 65% of the period outside

@@ -97,6 +97,7 @@
   "flow": {
     "config": "flow/twe_cluster/setup.tcl",
     "sdc": [
+      "constraints/grade_850.sdc",
       "constraints/twe_cluster_func.sdc"
     ]
   },

@@ -5,7 +5,7 @@
 ECO1 := build/twe_cluster_eco1
 ECO1_SRC := $(ECO1)/src
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
-ECO1_RTL = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL_twe_cluster))
+ECO1_RTL = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(CLUSTER_RTL))
 ECO1_CONFIG := signoff/twe_cluster_eco1.toml
 ECO1_SIGNOFF := build/signoff/twe_cluster_eco1
 ECO1_HANDOFF := build/handoff/twe_cluster_eco1

@@ -11,10 +11,15 @@ set patch_file $env(ECO_PATCH)
 
 # SETTINGS
 set block(top) $level
-set block(sdc) [list constraints/${level}_func.sdc]
+set block(sdc) $env(FLOW_SDC)
 set block(macros) $env(FLOW_MACROS)
 set block(hardened) $env(FLOW_HARDENED)
 source $flow_dir/$level/setup.tcl
+# A grade other than 850 MHz may change settings in a file of its own.
+set grade_settings $flow_dir/$level/grade_$env(FLOW_GRADE).tcl
+if {[file exists $grade_settings]} {
+    source $grade_settings
+}
 
 # RELEASE 1.2 LAYOUT
 read_db $env(ECO_START)

@@ -158,7 +158,7 @@ estimate_parasitics -placement
 # after its clock pin, and the SRAMs the lead ahead of the registers. Delay
 # cells go in front of whichever branch is early, until the tiles' registers
 # meet the top's mean and the SRAMs lead it, each within the tolerance.
-set tile_lib [file dirname $build]/twe_tile/twe_tile_ss.lib
+set tile_lib $env(FLOW_TILE_BUILD)/twe_tile_ss.lib
 set register_pins [lmap iterm $register_roots {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
 set branches [dict create registers $register_pins tiles {clk_h_root/A} srams {clk_sram_root/A}]
 set step_delay 30.0

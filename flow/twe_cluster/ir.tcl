@@ -10,7 +10,9 @@ foreach macro {fakeram_256x64 fakeram_256x128} {
     read_liberty $env(FLOW_PLATFORM)/lib/NLDM/$macro.lib
 }
 read_liberty $env(IR_TILE_LIB)
-read_sdc constraints/twe_cluster_func.sdc
+foreach sdc $env(FLOW_SDC) {
+    read_sdc $sdc
+}
 source $env(FLOW_PLATFORM)/setRC.tcl
 
 # The platform gives M8 and M9 no resistance, so they take the extraction

@@ -254,7 +254,7 @@ proc cluster::flop_clocks {} {
 
 proc cluster::read_tile_chains {} {
     global build
-    lassign [cluster::tile_chains [file dirname $build]/twe_tile/twe_tile.chains] \
+    lassign [cluster::tile_chains $::env(FLOW_TILE_BUILD)/twe_tile.chains] \
         ::cluster::tile_flops ::cluster::tile_out_parity
 }
 
@@ -338,7 +338,7 @@ proc cluster::report_clock_balance {tiles sram_pins} {
     set lines {}
     foreach scene [lmap scene [sta::scenes] {$scene name}] {
         set top [cluster::mean_register_latency $scene]
-        set latencies [dict values [cluster::tile_latencies $tiles $scene [file dirname $build]/twe_tile/twe_tile_$scene.lib]]
+        set latencies [dict values [cluster::tile_latencies $tiles $scene $::env(FLOW_TILE_BUILD)/twe_tile_$scene.lib]]
         set leads {}
         foreach iterm $sram_pins {
             lappend leads [expr {$top - [cluster::pin_latency "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $scene]}]

@@ -49,6 +49,8 @@ read_parasitics
 # the parasitics are read again after it so that no net keeps a model
 # reduced while the SDC asked for arrivals.
 set ::clock_tree_built 1
+# The grade's periods and budgets come first.
+guarded $env(CROSSTALK_GRADE_SDC) {read_sdc $env(CROSSTALK_GRADE_SDC)}
 guarded $env(CROSSTALK_SDC) {read_sdc $env(CROSSTALK_SDC)}
 set_propagated_clock [all_clocks]
 read_parasitics

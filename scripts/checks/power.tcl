@@ -16,7 +16,10 @@ foreach lib $env(POWER_LIBS) {
 if {[catch {read_def $env(POWER_DEF)} message]} {
     give_up $message
 }
-read_sdc $env(POWER_SDC)
+# The grade's periods and budgets, then the level's functional SDC.
+foreach sdc $env(POWER_SDC) {
+    read_sdc $sdc
+}
 
 # PARASITICS
 # Extracted parasitics are read where the layout has them, and estimated
