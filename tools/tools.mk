@@ -17,15 +17,19 @@ SYNTH_ALLOW := GUESS-203
 
 # A hardened level has no timing view until it is routed. Until then
 # synthesis guesses the times at its pins (GUESS-236) and says so in its log.
-ifneq ($(strip $(foreach block,$(BLACKBOX_$(LEVEL)),$(if $(wildcard build/$(block)/$(block)_ss.lib),,$(block)))),)
+ifneq ($(strip $(foreach block,$(BLACKBOX_$(LEVEL)),$(if $(wildcard $(TILE_BUILD)/$(block)_ss.lib),,$(block)))),)
 SYNTH_ALLOW := $(SYNTH_ALLOW),GUESS-236
 endif
 
+# Synthesis reads each SDC in a Tcl interpreter of its own, so the grade's
+# periods and budgets reach the level's SDC in one file, written into the
+# build folder from the SDC files in their order.
 define run_synth
+	@cat $(SDC_FILES) > $(BUILD)/synth.sdc
 	@echo "synthesis"; SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(LEVEL) SYNTH_RTL='$(RTL)' \
 	SYNTH_LIBS='$(SS_LIBS) $(MACRO_LIBS)' SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEFS='$(CELL_LEFS)' SYNTH_AIM=$(SYNTH_AIM) \
 	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
-	SYNTH_BLACKBOX='$(BLACKBOX_$(LEVEL))' SYNTH_SDC=$(SDC_FUNC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_BLACKBOX='$(BLACKBOX_$(LEVEL))' SYNTH_SDC=$(BUILD)/synth.sdc SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_STAGES=$(BUILD)/stages SYNTH_NETLIST=$(BUILD)/synth.v \
 	SYNTH_STAT=$(BUILD)/reports/synth.stat SYNTH_TIMING=$(BUILD)/reports/synth.timing \
 	$(SYNTH_TOOL) --no-guess --allow $(SYNTH_ALLOW) --run-record $(BUILD)/logs/synth.run.json $(SYNTH_SCRIPT) > $(BUILD)/logs/synth.log 2>&1 \
