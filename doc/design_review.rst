@@ -3,17 +3,21 @@ Design review
 
 The cluster plan was reviewed before design work by working concrete cases
 through it, from the requirements and the plan alone. DR-1 to DR-8 are the
-faults that this review showed. DR-9 to DR-13 come from a second reading of
+faults that this review showed. IN-1 to IN-5 come from a second reading of
 the plan against the interface note (*Interface of the timing-window
 evaluator cluster*). Each fix is now in the plan or the interface note.
+DR-9 to DR-13 come from a review of the 900 MHz grade's plan and limits
+(the plan, section Speed grade at 900 MHz), made from the side of the
+budgets. Their fixes are in that section and in the grade's constraints, and
+their runs are still to come.
 ECO-1 to ECO-7 are the hazards of the counter clears of ECO 1 (the
 interface note, sections Counter clears and Revisions) and of its layout.
 Their bench run is the ECO's ``counter_clears`` on the patched copy, and the
 tests of that run are named in the column before the status.
 
 A row's status names the run that showed the fix, at the commit that the
-README's results table names. Bench runs are those of the plan, section
-Verification.
+README's results table names, or says that the row's runs are pending. Bench
+runs are those of the plan, section Verification.
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +138,7 @@ Verification.
        sources, run once the grid was routed (twe_cluster-ir-1), sign-off
        ir at both levels
      - IR run twe_cluster-ir-1 0.89%; sign-off ir at the cluster
-   * - DR-9
+   * - IN-1
      - A pause changes what a slot reads from an entry being overwritten.
        Slot s writes home entry e at its edge 5 and slot s+1 reads e. Without
        a pause, s+1 reads the old value. When a hazard or neighbour pause
@@ -146,7 +150,7 @@ Verification.
        the reference model rejects a program that breaks it.
      - bench run directed
      - passed: bench run directed
-   * - DR-10
+   * - IN-2
      - A reset of one domain alone lets the other side use a stale FIFO
        entry. A core reset clears the core side's read pointer while the host
        side's write pointer still shows a request, so the fresh decoder
@@ -158,7 +162,7 @@ Verification.
        both pointers are cleared, and the release goes in reverse order.
      - bench run resets
      - passed: bench run resets
-   * - DR-11
+   * - IN-3
      - A host reset alone clears the log drain and the decoder but not the
        units they serve. A log keeps its fill count and ownership for a drain
        that restarted, so records are sent twice or the logs never swap. A
@@ -170,7 +174,7 @@ Verification.
        decoder is reset, and its response is dropped.
      - bench run resets
      - passed: bench run resets
-   * - DR-12
+   * - IN-4
      - Nothing said what raises ``nbr_stop_req_out`` or ends a stop. If a
        cluster passed a received request on, two neighbours would each keep
        the other's request high after both hosts released theirs, and
@@ -181,7 +185,7 @@ Verification.
        falls, unless the host has also stopped the cluster.
      - bench run neighbour
      - passed: bench run neighbour
-   * - DR-13
+   * - IN-5
      - The glitch check did not say whether arrivals are taken before or
        after the pin delays. The two readings flag different gates, so the
        RTL and the reference model could disagree on the same program.
@@ -191,6 +195,74 @@ Verification.
        this reading.
      - bench run directed
      - passed: bench run directed
+   * - DR-9
+     - Neighbour budget taken as a share of the shorter period. With 55% of
+       1,111 ps (611 ps) outside the cluster at both ends, the wire from one
+       cluster's ``nbr_*`` output to the next cluster's input gets
+       611 + 611 - 1,111 = 111 ps, against 118 ps at 850 MHz, although the
+       wire itself does not change.
+     - medium
+     - The grade keeps 647 ps outside the cluster on the ``nbr_*`` ports,
+       which leaves the wire 183 ps. The top's part of these paths had
+       +135.8 ps at 850 MHz and can give up 65 ps.
+     - sign-off slack and constrained checks of ``twe_cluster_900`` under
+       647 ps
+     - open: grade runs pending
+   * - DR-10
+     - The long-run hazard rate is set by the host link, which drains one
+       record per 625 MHz beat, 0.69 records per core cycle at 900 MHz
+       (0.74 at 850 MHz) less response beats, and not by the logs. With
+       hazards on 10% of evaluations the cluster makes 0.8 records a cycle,
+       the two logs fill in about 4,800 cycles and issue falls to about
+       6.25 billion evaluations a second, under 7.2 billion. The workload
+       run (0.125 records a cycle) does not show it, and the plan's bound of
+       one record a cycle was wrong at both grades.
+     - medium
+     - The plan states the long-run condition at each grade. The grade's
+       bench runs every test with the core clock at 1.111 ns, so the
+       crossings and the log backpressure see the grade's clock ratio.
+     - bench runs of ``twe_cluster_900`` at 1.111 ns, log_backpressure among
+       them
+     - open: grade runs pending
+   * - DR-11
+     - No room for upsizing in a fixed outline. The routed tile stands at
+       65.3% of its core against the floorplan check's ceiling of 66%, with
+       about 45 um² left. A synthesis at 1.111 ns that grows the cells takes
+       the floorplan above 58%, and any cell upsized for timing has almost no
+       area to take.
+     - medium
+     - The outline stays. Threshold-voltage swaps, which keep footprints in
+       ASAP7, come first, and upsizing stays within the floorplan check's
+       range. A grade that needs more says so with its figures.
+     - floorplan check on the grade's tile, placed and routed, and the
+       utilization check
+     - open: grade runs pending
+   * - DR-12
+     - The starting estimate took the tile's worst path for a register path
+       and charged it the whole 65 ps, so the tile seemed to miss by 12 ps.
+       That +53.5 ps path is the root clock gate's enable from an input
+       port, which loses only about 23 ps (35% of 65 ps) at 1,111 ps.
+       Register paths have at least +71.3 ps and lose all 65 ps, so with
+       nothing changed the tile passes by about 6 ps. The estimate also
+       named E2 to E3 as the loop that sets the clock, which is E1 to E2.
+     - low
+     - The estimate is given by path class, and E1 and E2 are named as the
+       loop.
+     - the grade's first placed tile at 1.111 ns, with its worst paths by
+       class in run record grade-900-tile-placed
+     - open: grade runs pending
+   * - DR-13
+     - The tile's 65% exchange budget is not among the tile's locked limits.
+       A tile configuration of the grade that set 60% on its ports would
+       still sign off, and the lock comparison would pass.
+     - low
+     - None in the lock, because a partition's port budgets belong to the
+       level's own configuration, as at 850 MHz. The real paths from tile to
+       top to tile are judged by flat timing with the ports, and the grade's
+       tile configuration keeps 65% in and out.
+     - flat check of the grade's cluster, every path with the ports, and the
+       65% port budget in ``twe_tile_900``
+     - open: grade runs pending
    * - ECO-1
      - Carry in flight at a clear. Each count's upper half takes the lower
        half's carry one cycle late, so a clear in the cycle after the lower

@@ -144,7 +144,8 @@ Issue rate and hazard reservation
 ---------------------------------
 
 At full load every tile issues one eval slot per cycle, which gives 8 x
-0.85 GHz = 6.8 billion evaluations a second. The workload run must therefore
+0.85 GHz = 6.8 billion evaluations a second (7.2 billion at 900 MHz, section
+Speed grade at 900 MHz). The workload run must therefore
 show exactly 8.0 evaluations per cycle over the cycles in which the run
 command is set, with no pause.
 
@@ -166,13 +167,14 @@ evaluations a second (8 tiles)    4.5 billion  6.8 billion
 ================================  ===========  ===========
 
 With eight entries, full rate holds while each tile's FIFO holds at most two
-records, which the arbiter keeps when hazards are sparse. The logs accept one
-record a cycle, so full rate holds while the cluster averages under one
-hazard record per cycle over any burst that the two logs (256 records each)
-can absorb. Over a long run the host link sets the rate instead, because it
-sends one record per beat of ``host_clk``. That is 625 / 850 = 0.74 records
-per cycle of ``clk`` when ``host_tx_ready`` stays high, less the beats taken
-by responses.
+records, which the arbiter keeps when hazards are sparse. The arbiter writes
+one record a cycle into the logs, and the logs take up whatever the host link
+has not yet sent, but only until both (256 records each) are full. The rate
+that holds over a long run is therefore the host link's, which sends one
+record per beat of ``host_clk`` while ``host_tx_ready`` stays high. Full rate
+holds in the long run while the cluster averages under 625 / 850 = 0.74
+hazard records per cycle of ``clk`` at 850 MHz, and under 625 / 900 = 0.69
+at 900 MHz, less the beats taken by responses.
 
 Run control
 -----------
@@ -773,3 +775,163 @@ against the routed netlist, the layout script and their notes.
 Release 1.3 hands off the tile and ECO 1's cluster.
 
 .. include:: generated/eco.rst
+
+Speed grade at 900 MHz
+----------------------
+
+The 900 MHz grade is release 1.3's function, synthesized again and laid out
+at 1.111 ns at SS (0.63 V, 100 C). The tile is built from ``rtl/`` and the
+cluster from ECO 1's patched copy of the RTL, so CONFIG reads revision 1.
+The RTL does not change, and the grade is closed in the implementation. The
+850 MHz grade stays as released.
+
+We keep release 1.3's floorplan, so that the grade drops into the same place
+in the chip. The outlines are those of release 1.3 (tile 77.166 x 83.700 um,
+cluster 274.536 x 412.560 um), and so are the pins, the pin order, the SRAM
+placement and orientation, the bump array, the grid and the clock structure.
+
+``GRADE=900`` on the make command line selects the grade. It builds in
+``build/twe_tile_900`` and ``build/twe_cluster_900``, and it signs off with
+the configurations ``twe_tile_900`` and ``twe_cluster_900``, each of which
+includes the grade's locked limits. The grade's cluster places the grade's
+tile. The periods and budgets of each grade are set once, in
+``constraints/grade_900.sdc`` (``constraints/grade_850.sdc`` at 850 MHz).
+That file is read ahead of each level's SDC in every mode, and the level's
+SDC derives the other figures from it.
+
+Budgets
+~~~~~~~
+
+=============================================  ============  ============
+budget                                         850 MHz       900 MHz
+=============================================  ============  ============
+core clock ``clk``, period                     1,176 ps      1,111 ps
+host clock ``host_clk`` (625 MHz), period      1,600 ps      1,600 ps
+uncertainty, setup                             35 ps         35 ps
+uncertainty, hold                              8 ps          8 ps
+tile exchange ports, outside, in and out       765 ps        723 ps
+host link, outside the cluster                 720 ps        720 ps
+neighbour handshake, outside the cluster       647 ps        647 ps
+scan ports in ``func``, on ``clk``             588 ps        555.5 ps
+scan ports in ``func``, on ``host_clk``        800 ps        800 ps
+reset bound, ``rst_n``                         1,176 ps      1,111 ps
+reset bound, ``host_rst_n``                    1,600 ps      1,600 ps
+clock domain crossing bound                    1,176 ps      1,111 ps
+scan shift (mode ``shift``)                    100 MHz       100 MHz
+=============================================  ============  ============
+
+The tile's exchange ports have 65% of the period outside the tile, rounded
+up to the next ps. At 1,111 ps that is 722.15 ps, so the SDC sets 723 ps,
+as it set 765 ps for 764.4 ps at 850 MHz. In the functional mode each scan
+port gets half the period of its own clock. A reset pin is bounded by one
+period of its domain, and a crossing by the shorter of the two periods.
+
+The neighbour handshake keeps 647 ps and does not follow the period, because
+the wire between two clusters is no shorter at 900 MHz. That wire
+has what the two clusters' budgets leave of the period, 647 + 647 - 1,111 =
+183 ps. A 55% share of 1,111 ps (611 ps) would leave it 111 ps, against
+118 ps at 850 MHz. The top's own part of those paths had +135.8 ps at
+850 MHz (run release-1.3), so the top can give up the 65 ps.
+
+Throughput
+~~~~~~~~~~
+
+Every tile evaluates one gate per cycle, which gives 8 x 0.9 GHz = 7.2
+billion evaluations a second, against 6.8 billion at 850 MHz. We read the
+figure from the workload run's evaluations per cycle with the core clock at
+0.9 GHz. The grade's bench runs every test with the core clock at 1.111 ns,
+so the crossings between the clocks see the grade's clock ratio.
+
+Full rate over a long run needs the host link to keep up with the hazard
+records. The link drains one record per 625 MHz beat, so the records must
+average under the figures below, less the beats that responses take.
+
+=============================================  ============  ============
+figure                                         850 MHz       900 MHz
+=============================================  ============  ============
+host link beats per ``clk`` cycle              625 / 850     625 / 900
+hazard records per ``clk`` cycle, long run     under 0.74    under 0.69
+=============================================  ============  ============
+
+A program that flags a hazard on one evaluation in ten exceeds both. With
+eight tiles issuing it makes 0.8 records a cycle, and at 900 MHz the two
+logs are full after about 4,800 cycles. Issue then follows the link's 625
+million records a second, about 6.25 billion evaluations a second. The
+workload run makes 0.125 records a cycle and stays well below either limit,
+so it does not show this. The bench run log_backpressure fills both logs by
+holding ``host_tx_ready`` low.
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The outline is fixed. The tile therefore keeps 58% utilization at the
+floorplan only while the grade's synthesized cell area stays that of
+850 MHz. Threshold-voltage swaps keep a cell's footprint in ASAP7, and we use
+them first. Upsizing must stay within the floorplan check's routed range,
+at most 66%. A grade that needs more area says so with its figures, and the
+outline does not grow. SLVT stays at most 28% of cells at each level.
+
+=============================================  ============  ============
+tile                                           850 MHz       900 MHz
+=============================================  ============  ============
+cell area after synthesis                      3,158.5 um²   3,164.5 um²
+placed instances                               20,539        20,410
+utilization after placement                    61.1%         60.7%
+=============================================  ============  ============
+
+The 900 MHz figures are those of the grade's first synthesis at 1.111 ns and
+its first placed tile.
+
+Power
+~~~~~
+
+The SRAMs' full-access estimates scale with the frequency. The drop shares
+and the power ratios stay those of 850 MHz, and the ratios are taken against
+the grade's own full load.
+
+=============================================  ============  ============
+figure                                         850 MHz       900 MHz
+=============================================  ============  ============
+full access, one 256x128 SRAM                  3.0 mW        3.18 mW
+full access, one 256x64 SRAM                   2.0 mW        2.12 mW
+drop at full load, tile                        0.3%          0.3%
+drop at full load, top                         2.1%          2.1%
+idle, of full-load standard-cell power         at most 15%   at most 15%
+two tiles, of full-load standard-cell power    at most 42%   at most 42%
+=============================================  ============  ============
+
+Starting estimate
+~~~~~~~~~~~~~~~~~
+
+At 1,111 ps the period is 65 ps shorter, and a path loses the part of that
+which falls inside the level. A register-to-register path loses all of it. A
+path from a tile port loses 35% of it, about 23 ps, because the other 65% is
+outside the tile. A neighbour port path loses all 65 ps, because its outside
+budget stays at 647 ps.
+
+Release 1.3 (run release-1.3) is the starting point. With nothing changed,
+its figures move as below.
+
+=============================================  ==============  ============
+path class                                     1,176 ps        1,111 ps
+=============================================  ==============  ============
+tile port paths (root clock gate's enable)     +53.5 ps        about +31 ps
+register paths, flat check                     at least +71.3  about +6 ps
+top                                            +135.8 ps       about +71 ps
+tile and top under the crosstalk bound         +7.6, +8.1 ps   about -57 ps
+=============================================  ==============  ============
+
+The tile's worst setup path at 850 MHz is the root clock gate's enable from
+an input port, which is a port path. The tile's register paths and flat
+timing would keep about +6 ps, the tile's port paths about +31 ps and the top
+about +71 ps. Under the project's crosstalk bound both levels would miss by
+up to 57 ps. The loop that sets the clock is E1 to E2.
+
+Cells are RVT by default, and the tile used 2.3% SLVT at release 1.3. The
+SLVT allowance and LVT cells are therefore the main levers, for E1 and E2
+first.
+
+Results
+~~~~~~~
+
+The grade's figures are given by its run records (``runs/grade-900-*``).

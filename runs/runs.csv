@@ -45,3 +45,7 @@ release-1.2,twe_cluster,signoff,135.6,0.0,7.0,0,0,4285.4,make signoff RELEASE=1 
 eco-1,twe_cluster_eco1,signoff,135.8,0.0,7.0,0,0,4296.7,functional ECO 1 on the release 1.2 cluster at 5ebd502; 248 cells added; 900 nets rerouted; no start cell moved; SIGNOFF PASS with --record; bound setup 8.1 and hold 2.0
 release-1.3,twe_tile,signoff,53.5,0.0,10.2,0,0,3991.9,make signoff RELEASE=1 from a clean clone at 9a1b7a6; SIGNOFF PASS under the release bars; layout of release-1.2
 release-1.3,twe_cluster_eco1,signoff,135.8,0.0,7.0,0,0,4296.7,make signoff RELEASE=1 from a clean clone at 9a1b7a6; ECO 1 SIGNOFF PASS under the release bars with its frozen check and targets met; every own check passes; release 1.2 cluster also SIGNOFF PASS
+grade-900-tile-placed,twe_tile_900,placed,111.9,0.0,21.4,0.0995,not routed,3713.8,900 MHz grade at 1.111 ns; release 1.3 settings; ideal clocks; overflow of global placement; standard cell area
+grade-900-tile-placed,twe_tile_900,groute,5.4,0.0,6.6,5 edges,not routed,4012.0,900 MHz grade; global router gave up the clock spacing rule on 598 of 897 clock nets
+grade-900-tile-placed,twe_tile_900,droute,,,,,103578,4012.0,900 MHz grade; detailed routing stopped after its first pass
+grade-900-tile-placed,twe_tile_900,droute,,,,,16672,,900 MHz grade; trial with the clock spacing rule on M4 to M6 only; stopped after six rounds; global-route setup +17.7 ps
