@@ -63,13 +63,14 @@ diff -ruN a/tb/twe_model_pkg.sv b/tb/twe_model_pkg.sv
 diff -ruN a/tb/twe_tb_clear_runs.svh b/tb/twe_tb_clear_runs.svh
 --- a/tb/twe_tb_clear_runs.svh
 +++ b/tb/twe_tb_clear_runs.svh
-@@ -0,0 +1,508 @@
+@@ -0,0 +1,543 @@
 +// Counter clears of revision 1, included in the testbench class.
 +
 +    // COUNTER CLEARS
 +    task automatic run_counter_clears();
 +        initial_reset();
 +        check_revision();
++        measure_phase_repeat();
 +        idle_clears();
 +        make_clear_program();
 +        load_program(program_under_test);
@@ -297,23 +298,69 @@ diff -ruN a/tb/twe_tb_clear_runs.svh b/tb/twe_tb_clear_runs.svh
 +        release_issue();
 +    endtask
 +
-+    // CARRY BETWEEN THE HALVES
-+    // The eval count rises by eight a slot, and its low half carries into the upper half
-+    // in the slot that takes it past 0xFFF8. The clock phases repeat every 200 clk
-+    // cycles, so a clear sent a fixed number of cycles after the neighbour releases issue
-+    // at the same phase lands in the same slot. A first clear measures that slot while the
-+    // count climbs to near the carry, and a second one is placed in the cycle after the
-+    // carrying slot, while the carry is in flight. The slot of each clear follows from the
-+    // slots issued and the evaluations counted after it.
-+    task automatic release_and_clear(int lead);
-+        do
-+            @(posedge vif.clk);
-+        while (core_cycles % 200 != 0);
-+        vif.nbr_stop_req_in <= 1'b0;
-+        repeat (lead) @(posedge vif.clk);
-+        void'(post_model(OP_RWRITE, 0, R_PERF, 64'h0, 1'b1));
++    // CLOCK PHASES
++    // A clear crosses from the host clock in a number of clk cycles that depends on the
++    // phase of the two clocks at the edge where it is sent, so the carry tests send every
++    // clear that they aim at phase 0, where core_cycles is a multiple of phase_cycles. The
++    // phases repeat after the fewest clk cycles that span a whole number of host_clk
++    // cycles. That count is taken from the simulated edges because the simulator rounds
++    // each half period to its precision (a clk period of 1.111 ns runs as 1.112 ns at
++    // 1 ps). The tests wait for its first multiple from 200 cycles on, which leaves room
++    // for a register read between two probes.
++    int phase_cycles = 200;         // a multiple of the phase repeat
++
++    function automatic longint common_divisor(longint a, longint b);
++        while (b != 0) begin
++            longint rest = a % b;
++            a = b;
++            b = rest;
++        end
++        return a;
++    endfunction
++
++    task automatic measure_phase_repeat();
++        realtime last_edge;
++        longint clk_fs, host_fs, repeat_cycles;
++        @(posedge vif.clk);
++        last_edge = $realtime;
++        @(posedge vif.clk);
++        clk_fs = longint'(($realtime - last_edge) * 1.0e6);
++        @(posedge vif.host_clk);
++        last_edge = $realtime;
++        @(posedge vif.host_clk);
++        host_fs = longint'(($realtime - last_edge) * 1.0e6);
++        repeat_cycles = host_fs / common_divisor(clk_fs, host_fs);
++        phase_cycles = int'(repeat_cycles * ((200 + repeat_cycles - 1) / repeat_cycles));
++        $display("BENCH NOTE clock phases repeat every %0d clk cycles, aimed clears wait for %0d",
++                 repeat_cycles, phase_cycles);
++
++        // The run-cycle carry test fits five repeats into a climb of 65,537 cycles
++        if (phase_cycles > 8192)
++            fail($sformatf("clk %0d fs and host_clk %0d fs repeat their phases only every %0d clk cycles: no clear can be aimed",
++                           clk_fs, host_fs, repeat_cycles));
 +    endtask
 +
++    task automatic wait_phase(int phase);
++        do
++            @(posedge vif.clk);
++        while (core_cycles % phase_cycles != phase);
++    endtask
++
++    // Releases issue lead cycles before phase 0 and sends the clear at phase 0
++    task automatic release_and_clear(int lead, bit [7:0] address);
++        wait_phase((phase_cycles - lead % phase_cycles) % phase_cycles);
++        vif.nbr_stop_req_in <= 1'b0;
++        repeat (lead) @(posedge vif.clk);
++        void'(post_model(OP_RWRITE, 0, address, 64'h0, 1'b1));
++    endtask
++
++    // CARRY BETWEEN THE HALVES
++    // The eval count rises by eight a slot, and its low half carries into the upper half
++    // in the slot that takes it past 0xFFF8. A clear sent at phase 0 a fixed number of
++    // cycles after the neighbour releases issue lands in the same slot. A first clear
++    // measures that slot while the count climbs to near the carry, and a second one is
++    // placed in the cycle after the carrying slot, while the carry is in flight. The slot
++    // of each clear follows from the slots issued and the evaluations counted after it.
 +    task automatic perf_carry();
 +        int lead_first = 8;
 +        longint held, climbed, after, finished, landed_first, landed, steps;
@@ -322,7 +369,7 @@ diff -ruN a/tb/twe_tb_clear_runs.svh b/tb/twe_tb_clear_runs.svh
 +        hold_issue();
 +        wait_all();
 +        read_issued(held);
-+        release_and_clear(lead_first);
++        release_and_clear(lead_first, R_PERF);
 +        repeat (8192 - 150) @(posedge vif.clk);
 +        hold_issue();
 +        wait_all();
@@ -334,7 +381,7 @@ diff -ruN a/tb/twe_tb_clear_runs.svh b/tb/twe_tb_clear_runs.svh
 +            fail($sformatf("PERF %0d with the first clear in slot %0d of %0d since the release: no carry can be placed",
 +                           perf[31:0], landed_first, climbed - held));
 +
-+        release_and_clear(lead_first + int'(steps + 1 - landed_first));
++        release_and_clear(lead_first + int'(steps + 1 - landed_first), R_PERF);
 +        repeat (int'(steps) + 100) @(posedge vif.clk);
 +        hold_issue();
 +        wait_all();
@@ -408,12 +455,6 @@ diff -ruN a/tb/twe_tb_clear_runs.svh b/tb/twe_tb_clear_runs.svh
 +    // lead - f + K for a lead measured from the release and a constant K. A first clear at
 +    // a low count gives K, and a second one after a climb to near 0xFFFF is placed in the
 +    // cycle after the record that wraps the low half, while its carry is in flight.
-+    task automatic wait_phase(int phase);
-+        do
-+            @(posedge vif.clk);
-+        while (core_cycles % 200 != phase);
-+    endtask
-+
 +    task automatic wait_until(longint cycle);
 +        while (core_cycles < cycle)
 +            @(posedge vif.clk);
@@ -428,13 +469,6 @@ diff -ruN a/tb/twe_tb_clear_runs.svh b/tb/twe_tb_clear_runs.svh
 +                fail($sformatf("%0d of %0d hazard records arrived while issue is held", received.size(), model.records.size()));
 +        end
 +        repeat (20) @(posedge vif.host_clk);
-+    endtask
-+
-+    task automatic release_and_clear_hazards(int lead);
-+        wait_phase((400 - lead % 200) % 200);
-+        vif.nbr_stop_req_in <= 1'b0;
-+        repeat (lead) @(posedge vif.clk);
-+        void'(post_model(OP_RWRITE, 0, R_HAZARD_COUNT, 64'h0, 1'b1));
 +    endtask
 +
 +    // Holds issue after a burst and returns the records of the burst, the records up to the
@@ -473,7 +507,7 @@ diff -ruN a/tb/twe_tb_clear_runs.svh b/tb/twe_tb_clear_runs.svh
 +        // First clear at a low count
 +        read_issued(position);
 +        records_before = model.records_written;
-+        release_and_clear_hazards(lead_first);
++        release_and_clear(lead_first, R_HAZARD_COUNT);
 +        hold_and_count(150, records_before, burst_records, up_to_clear, count);
 +        offset = up_to_clear - lead_first + (8 - position % 8) % 8;
 +        if (up_to_clear < 1 || count < 1)
@@ -504,7 +538,7 @@ diff -ruN a/tb/twe_tb_clear_runs.svh b/tb/twe_tb_clear_runs.svh
 +
 +        // Clear while the carry is in flight
 +        records_before = model.records_written;
-+        release_and_clear_hazards(lead);
++        release_and_clear(lead, R_HAZARD_COUNT);
 +        hold_and_count(100, records_before, burst_records, up_to_clear, count);
 +        if (count >= 65536 || count > burst_records)
 +            fail($sformatf("HAZARD_COUNT %0d after a clear in the carry cycle, %0d records since the release: the carry reached the cleared count",
@@ -529,7 +563,8 @@ diff -ruN a/tb/twe_tb_clear_runs.svh b/tb/twe_tb_clear_runs.svh
 +    // The run command stays set through the climb of the hazard count, so PERF's run-cycle
 +    // count rises by one every cycle. It is cleared at a known cycle, and a second clear is
 +    // sent about 65,537 cycles later. A read is executed a few cycles apart from a write sent
-+    // at the same clock phase, and a read 200 cycles after each clear measures that skew.
++    // at the same clock phase, and a read sent at the same phase after each clear measures
++    // that skew.
 +    // Probe reads sent at the phases of the candidate clears then tell where each would land.
 +    task automatic perf_cycle_carry();
 +        int candidates [3] = '{0, -1, 1};
@@ -540,20 +575,20 @@ diff -ruN a/tb/twe_tb_clear_runs.svh b/tb/twe_tb_clear_runs.svh
 +        wait_phase(0);
 +        cleared = core_cycles;
 +        void'(post_model(OP_RWRITE, 0, R_PERF, 64'h0, 1'b1));
-+        wait_until(cleared + 200);
++        wait_until(cleared + phase_cycles);
 +        read_register(R_PERF, perf);
-+        skew = longint'(perf[63:32]) - 199;
++        skew = longint'(perf[63:32]) - (phase_cycles - 1);
 +        if (skew < -4 || skew > 4 || perf[31:0] != 0)
-+            fail($sformatf("PERF counts %0d run cycles and %0d evaluations 200 cycles after a clear while held",
-+                           perf[63:32], perf[31:0]));
++            fail($sformatf("PERF counts %0d run cycles and %0d evaluations %0d cycles after a clear while held",
++                           perf[63:32], perf[31:0], phase_cycles));
 +        release_issue();
 +
 +        for (int i = 0; i < 3 && !found; i++) begin
 +            sent = cleared + 65537 + candidates[i];
-+            probe = sent - 200 * (4 - i);
++            probe = sent - phase_cycles * (4 - i);
 +            wait_until(probe);
 +            read_register(R_PERF, perf);
-+            landed = longint'(perf[63:32]) + 1 + 200 * (4 - i) - skew - 65536;
++            landed = longint'(perf[63:32]) + 1 + phase_cycles * (4 - i) - skew - 65536;
 +            found = landed == 1;
 +        end
 +        if (!found)
@@ -561,14 +596,14 @@ diff -ruN a/tb/twe_tb_clear_runs.svh b/tb/twe_tb_clear_runs.svh
 +
 +        wait_until(sent);
 +        void'(post_model(OP_RWRITE, 0, R_PERF, 64'h0, 1'b1));
-+        wait_until(sent + 200);
++        wait_until(sent + phase_cycles);
 +        read_register(R_PERF, perf);
 +        if (perf[63:32] >= 65536)
 +            fail($sformatf("PERF counts %0d run cycles after a clear in the carry cycle: the carry reached the cleared count",
 +                           perf[63:32]));
-+        if (longint'(perf[63:32]) != 199 + skew)
-+            fail($sformatf("PERF counts %0d run cycles 200 cycles after the clear meant for the carry cycle, %0d after the first clear",
-+                           perf[63:32], 199 + skew));
++        if (longint'(perf[63:32]) != phase_cycles - 1 + skew)
++            fail($sformatf("PERF counts %0d run cycles %0d cycles after the clear meant for the carry cycle, %0d after the first clear",
++                           perf[63:32], phase_cycles, phase_cycles - 1 + skew));
 +        $display("BENCH NOTE PERF cleared %0d cycle after the run-cycle count passed 0xFFFF, sent %0d cycles after the first clear",
 +                 landed, sent - cleared);
 +    endtask
