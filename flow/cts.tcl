@@ -121,7 +121,13 @@ estimate_parasitics -placement
 # SCAN ENABLE
 # The port buffer that the repair before the tree left out under case
 # analysis, and the buffer tree behind it.
+# A port that reaches the root gate directly gets its buffer only with the
+# gate's dont-touch lifted (RSZ-0085).
+if {[info exists block(root_gate_port_buffers)] && $block(root_gate_port_buffers)} {
+    unset_dont_touch [get_cells $gate]
+}
 buffer_ports -inputs
+set_dont_touch [get_cells $gate]
 
 # REPAIR
 repair_design

@@ -1,6 +1,12 @@
 namespace eval flow {}
 
 # LIBRARIES
+# A hardened block's views come from the build folder of the same grade.
+proc flow::hardened_dir {name} {
+    global build
+    return [file dirname $build]/$name$::env(FLOW_GRADE_SUFFIX)
+}
+
 proc flow::read_lefs {} {
     global block build platform
     read_lef $::env(FLOW_TECH_LEF)
@@ -11,7 +17,7 @@ proc flow::read_lefs {} {
         read_lef $platform/lef/$macro.lef
     }
     foreach name $block(hardened) {
-        read_lef [file dirname $build]/$name/$name.lef
+        read_lef [flow::hardened_dir $name]/$name.lef
     }
 }
 
@@ -31,7 +37,7 @@ proc flow::read_liberties {} {
             read_liberty {*}$option $platform/lib/NLDM/$macro.lib
         }
         foreach name $block(hardened) {
-            read_liberty {*}$option [file dirname $build]/$name/${name}_$corner.lib
+            read_liberty {*}$option [flow::hardened_dir $name]/${name}_$corner.lib
         }
     }
 }

@@ -5,7 +5,7 @@ proc flow::macro_lefs {} {
     global block build platform
     set lefs [lmap macro $block(macros) {string cat $platform/lef/$macro.lef}]
     foreach name $block(hardened) {
-        lappend lefs [file dirname $build]/$name/$name.lef
+        lappend lefs [flow::hardened_dir $name]/$name.lef
     }
     return $lefs
 }

@@ -60,7 +60,7 @@ sdc = ["constraints/grade_900.sdc", "constraints/twe_cluster_shift.sdc"]
 # POWER
 # Full load is the workload's steady state, between its two PERF reads.
 [power]
-workload = "test=workload,seed=1"
+workload = "test=workload,seed=1,period_ns=1.111"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 

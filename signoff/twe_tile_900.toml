@@ -51,7 +51,7 @@ output_pct = [0, 50]
 # so that the tile's power and its drop are those of every tile issuing each
 # cycle.
 [power]
-workload = "test=workload,seed=1"
+workload = "test=workload,seed=1,period_ns=1.111"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 

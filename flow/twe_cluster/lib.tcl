@@ -389,7 +389,7 @@ proc flow::read_liberties {} {
             read_liberty {*}$option $lib
         }
         foreach name $block(hardened) {
-            read_liberty {*}$option [file dirname $build]/$name/${name}_$corner.lib
+            read_liberty {*}$option [flow::hardened_dir $name]/${name}_$corner.lib
         }
     }
 }

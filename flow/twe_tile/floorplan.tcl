@@ -21,6 +21,11 @@ set row_height [expr {double([$site getHeight]) / $unit}]
 set core_area [expr {$area / $block(utilization)}]
 set core_width [expr {ceil(sqrt($core_area / $block(aspect)) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+
+# A later grade keeps the released outline, whatever its cells' area.
+if {[info exists block(core_size)]} {
+    lassign $block(core_size) core_width core_height
+}
 set margin $block(core_margin)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
