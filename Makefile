@@ -144,9 +144,11 @@ $(BUILD)/logs $(BUILD)/reports:
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
 # runs again only when what it reads has changed, whatever the file dates say.
+# The stamp is written under a name of the shell's own and moved in place,
+# because makes that run side by side check the same stamps.
 define write_stamp
-	@{ sha256sum $(1); echo '$(2)' | sha256sum; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { sha256sum $(1); echo '$(2)' | sha256sum; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 $(BUILD)/synth.hash: $(SOURCES_$(LEVEL)) FORCE | $(BUILD)/logs $(BUILD)/reports
@@ -407,32 +409,76 @@ check_faults_notes:
 	python3 -B tests/cases/notes_faults.py $(NOTES_BUILD) $(NOTES_FAULTS)
 
 # WHOLE SIGN-OFF AND HAND-OFF
-# Every level from a clean checkout to GDS and its whole sign-off run, the
-# tile first since the cluster's run needs the tile's, then ECO 1 on the
-# cluster and its whole sign-off run, the hand-off of the tile and of ECO 1's
-# cluster, and the project's own checks on both. The own checks keep going
-# past a miss and fail at the end.
-signoff:
-	$(MAKE) signoff_level LEVEL=twe_tile
-	$(MAKE) views LEVEL=twe_tile
-	$(MAKE) signoff_level LEVEL=twe_cluster
+# Five designs from a clean checkout to GDS, each with its whole sign-off
+# run: the tile and the release 1.2 cluster, ECO 1 on that cluster, and the
+# 900 MHz grade's tile and cluster. Then the hand-off of the four that are
+# handed off (both tiles, ECO 1's cluster and the grade's cluster) and the
+# project's own checks on them. The two grades build side by side, each
+# cluster after its tile's views and sign-off run. A cluster's sign-off run
+# and its flat timing each take much of the memory, so they queue on one
+# lock file and run one at a time. Everything keeps going past a miss and
+# the make fails at the end.
+SIGNOFF_QUEUE = flock build/cluster.queue
+SIGNOFF_JOBS := 4
+SIGNOFF_STEPS := tile_layout tile_signoff tile_handoff cluster_layout cluster_signoff
+SIGNOFF_DESIGNS := $(foreach grade,$(GRADES),$(addsuffix _$(grade),$(SIGNOFF_STEPS))) \
+    eco_layout_850 eco_signoff_850 eco_handoff_850 cluster_handoff_900
+.PHONY: signoff $(addprefix signoff_,$(SIGNOFF_DESIGNS))
+
+signoff: | build
+	$(MAKE) eco_sources
+	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff_tile_handoff_850 signoff_eco_handoff_850 signoff_tile_handoff_900 \
+	    signoff_cluster_handoff_900 signoff_cluster_signoff_850
+
+$(foreach grade,$(GRADES),signoff_tile_layout_$(grade)): signoff_tile_layout_%:
+	$(MAKE) gds views LEVEL=twe_tile GRADE=$*
+
+$(foreach grade,$(GRADES),signoff_tile_signoff_$(grade)): signoff_tile_signoff_%: signoff_tile_layout_%
+	$(MAKE) signoff_level LEVEL=twe_tile GRADE=$*
+
+$(foreach grade,$(GRADES),signoff_tile_handoff_$(grade)): signoff_tile_handoff_%: signoff_tile_signoff_%
+	$(MAKE) handoff LEVEL=twe_tile GRADE=$*
+	$(MAKE) -k tile_own_checks GRADE=$*
+
+$(foreach grade,$(GRADES),signoff_cluster_layout_$(grade)): signoff_cluster_layout_%: signoff_tile_layout_%
+	$(MAKE) gds LEVEL=twe_cluster GRADE=$*
+
+$(foreach grade,$(GRADES),signoff_cluster_signoff_$(grade)): signoff_cluster_signoff_%: signoff_cluster_layout_% \
+    signoff_tile_signoff_%
+	$(SIGNOFF_QUEUE) $(MAKE) signoff_level LEVEL=twe_cluster GRADE=$*
+
+signoff_cluster_handoff_900: signoff_cluster_signoff_900 signoff_tile_handoff_900
+	$(MAKE) handoff LEVEL=twe_cluster GRADE=900
+	$(MAKE) -k cluster_own_checks GRADE=900
+
+signoff_eco_layout_850: signoff_cluster_layout_850
 	$(MAKE) eco
-	$(MAKE) eco_signoff
-	$(MAKE) handoff LEVEL=twe_tile
+
+signoff_eco_signoff_850: signoff_eco_layout_850 signoff_tile_signoff_850
+	$(SIGNOFF_QUEUE) $(MAKE) eco_signoff
+
+signoff_eco_handoff_850: signoff_eco_signoff_850 signoff_tile_handoff_850
 	$(MAKE) eco_handoff
-	$(MAKE) -k own_checks
+	$(MAKE) -k eco_own_checks
 
 # A level is a make variable, so each level's checks run in a make of their
 # own. They follow the hand-off, so the scan shift and the views read back
 # are those of the hand-off folders. Release 1.3 hands off ECO 1's cluster,
 # so the release 1.2 cluster's own checks are a target of their own, run
 # after make handoff LEVEL=twe_cluster.
-OWN_CHECKS := checks_twe_tile floorplan_twe_tile handoff_checks_twe_tile crosstalk_twe_tile eco_own_checks
-RELEASE_1.2_CHECKS := checks_twe_cluster floorplan_twe_cluster handoff_checks_twe_cluster crosstalk_twe_cluster \
-    check_flat xcheck
-.PHONY: own_checks release_1.2_checks xcheck $(filter checks_% floorplan_% handoff_checks_% crosstalk_%,$(OWN_CHECKS) $(RELEASE_1.2_CHECKS))
+TILE_OWN_CHECKS := checks_twe_tile floorplan_twe_tile handoff_checks_twe_tile crosstalk_twe_tile
+CLUSTER_OWN_CHECKS := checks_twe_cluster floorplan_twe_cluster handoff_checks_twe_cluster crosstalk_twe_cluster \
+    flat_twe_cluster xcheck
+OWN_CHECKS := $(TILE_OWN_CHECKS) eco_own_checks
+.PHONY: own_checks tile_own_checks cluster_own_checks release_1.2_checks xcheck flat_twe_cluster \
+    $(filter checks_% floorplan_% handoff_checks_% crosstalk_%,$(TILE_OWN_CHECKS) $(CLUSTER_OWN_CHECKS))
 own_checks: $(OWN_CHECKS)
-release_1.2_checks: $(RELEASE_1.2_CHECKS)
+tile_own_checks: $(TILE_OWN_CHECKS)
+cluster_own_checks: $(CLUSTER_OWN_CHECKS)
+release_1.2_checks: $(CLUSTER_OWN_CHECKS)
+
+flat_twe_cluster:
+	$(SIGNOFF_QUEUE) $(MAKE) check_flat LEVEL=twe_cluster
 
 checks_twe_tile checks_twe_cluster: checks_%:
 	$(MAKE) checks LEVEL=$* SCAN_FROM=handoff
@@ -454,8 +500,9 @@ handoff_checks_twe_tile handoff_checks_twe_cluster: handoff_checks_%:
 crosstalk_twe_tile crosstalk_twe_cluster: crosstalk_%:
 	$(MAKE) -k check_crosstalk LEVEL=$*
 
+# The grade's cluster runs on ECO 1's patched copy of the sources.
 xcheck:
-	tests/xcheck
+	$(if $(GRADE_SUFFIX),XCHECK_SRC=$(ECO1_SRC) XCHECK_OUT=build/twe_cluster$(GRADE_SUFFIX)/xcheck) tests/xcheck
 
 # The views handed to chip integration, from the last routed layout and the
 # parasitics of the level's whole sign-off run. The platform's extraction
@@ -517,15 +564,12 @@ ci_bench_eco: | build
 	    > build/signoff_twe_cluster_eco1.ci.log 2>&1 || { tail -40 build/signoff_twe_cluster_eco1.ci.log; exit 1; }
 	tail -6 build/signoff_twe_cluster_eco1.ci.log
 
-# The 900 MHz grade: the lock, design and bench checks of the tile's
-# configuration, with the core clock at 1.111 ns, the lock and design checks
-# of the cluster's, and the early sign-off of the tile on its synthesized
-# netlist. The cluster's bench at 1.111 ns fails its counter_clears run (a
-# listed miss in the README), so CI leaves the cluster's bench out until it
-# is mended.
+# The 900 MHz grade: the lock, design and bench checks of both levels'
+# configurations, with the core clock at 1.111 ns, and the early sign-off of
+# the tile on its synthesized netlist.
 GRADE_CONFIGS := twe_tile_900 twe_cluster_900
 GRADE_CI_CHECKS_twe_tile_900 := lock,design,bench
-GRADE_CI_CHECKS_twe_cluster_900 := lock,design
+GRADE_CI_CHECKS_twe_cluster_900 := lock,design,bench
 .PHONY: ci_grade $(addprefix ci_bench_,$(GRADE_CONFIGS))
 ci_grade: $(addprefix ci_bench_,$(GRADE_CONFIGS))
 	$(MAKE) synth LEVEL=twe_tile GRADE=900

@@ -65,7 +65,7 @@ SIM_FILES ?=
 SIM_ARGS ?=
 SIM_LOG ?=
 
-.PHONY: checks check_slvt check_instances check_utilization check_channels check_latency check_scan check_faults
+.PHONY: check_grade_lef check_faults_grade_lef checks check_slvt check_instances check_utilization check_channels check_latency check_scan check_faults
 
 # RESULT LINES
 # Every check prints lines of the form "CHECK name: PASS|FAIL figure limit".
@@ -96,7 +96,7 @@ require_simulator = $(if $(strip $(SIMULATE)),true,echo "CHECK $(1): FAIL not me
 # simulator's exit code.
 SIMULATE_AND_SHOW = ( $(SIMULATE) || { cat $(SIM_LOG); exit 1; }; cat $(SIM_LOG) )
 
-checks: check_slvt check_instances check_scan $(if $(filter twe_tile,$(LEVEL)),check_utilization,check_channels check_latency check_power)
+checks: check_slvt check_instances check_scan $(if $(filter twe_tile,$(LEVEL)),check_utilization $(if $(GRADE_SUFFIX),check_grade_lef),check_channels check_latency check_power)
 
 # SLVT SHARE
 slvt_run = $(CHECK_PYTHON) scripts/checks/slvt.py --level $(1) --lef $(CELL_LEFS) $(wildcard $(MACRO_LEFS)) --design
@@ -110,6 +110,23 @@ INSTANCES_RUN = $(CHECK_PYTHON) scripts/checks/instances.py --lef $(CELL_LEFS) $
 check_instances:
 	$(call run_check,$(LEVEL).instances,$(CHECKS_OUT)/instances.log,$(INSTANCES_RUN) $(or $(TILE_DEF),$(TILE_BUILD)/placed.def) \
 	    $(if $(filter twe_cluster,$(LEVEL)),--cluster-def $(or $(CLUSTER_DEF),$(CLUSTER_BUILD)/placed.def)))
+
+# TILE ABSTRACT OF A GRADE
+# A grade's tile must drop into the released tile's place: the outline and
+# every pin's shapes, in the same order, as in the 850 MHz tile's hand-off.
+REFERENCE_LEF ?= build/handoff/twe_tile/twe_tile.lef
+GRADE_LEF = $(TILE_HANDOFF)/twe_tile.lef
+LEF_MATCH_RUN = $(CHECK_PYTHON) scripts/checks/lef_match.py --name twe_tile$(GRADE_SUFFIX).abstract_pins --reference $(REFERENCE_LEF) --lef
+
+check_grade_lef:
+	$(call run_check,twe_tile$(GRADE_SUFFIX).abstract_pins,$(CHECKS_OUT)/grade_lef.log,$(LEF_MATCH_RUN) $(GRADE_LEF))
+
+# A pin moved by one track must fail the comparison.
+check_faults_grade_lef:
+	@mkdir -p $(FAULTS_OUT)
+	$(call expect_failure,twe_tile$(GRADE_SUFFIX).abstract_pins,$(FAULTS_OUT)/grade_lef.log,\
+	    awk '/^ *RECT/ && !moved { $$3 += 0.032; moved = 1 } { print }' $(GRADE_LEF) > $(FAULTS_OUT)/grade.lef; \
+	    $(LEF_MATCH_RUN) $(FAULTS_OUT)/grade.lef)
 
 # UTILIZATION AND CHANNELS
 UTILIZATION_RUN = CHECK_LEVEL=twe_tile $(CHECK_OPENROAD) scripts/checks/utilization.tcl
@@ -168,7 +185,7 @@ FAULT_SCAN_NETLIST = $(call scan_netlist_$(SCAN_FROM),twe_tile)
 FAULT_SCAN_DEF = $(call scandef_$(SCAN_FROM),twe_tile)
 plant = $(CHECK_PYTHON) tests/cases/layout_faults.py $(1) $(2) $(FAULTS_OUT)/$(1).def &&
 
-check_faults: check_faults_layout check_faults_latency check_faults_scan check_faults_power check_faults_power_bound \
+check_faults: check_faults_layout check_faults_latency check_faults_scan check_faults_power check_faults_power_bound $(if $(GRADE_SUFFIX),check_faults_grade_lef) \
     check_faults_flat check_faults_flat_ports check_faults_skew
 
 .PHONY: check_faults_layout check_faults_latency check_faults_scan

@@ -139,7 +139,7 @@ eco_crosstalk:
 	$(MAKE) $(ECO1_KEEP) -k check_crosstalk $(ECO1_FOLDERS)
 
 eco_flat:
-	$(MAKE) $(ECO1_KEEP) check_flat $(ECO1_FOLDERS)
+	$(SIGNOFF_QUEUE) $(MAKE) $(ECO1_KEEP) check_flat $(ECO1_FOLDERS)
 
 eco_xcheck: $(ECO1_SRC)/done
 	XCHECK_SRC=$(ECO1_SRC) XCHECK_OUT=$(ECO1)/xcheck tests/xcheck

@@ -34,6 +34,9 @@ if not cells:
     give_up(name, f"no standard cells in {arguments.design}")
 
 slvt = sum(1 for master in cells if master.endswith("_SL"))
+lvt = sum(1 for master in cells if master.endswith("_L"))
+rvt = sum(1 for master in cells if master.endswith("_R"))
 share = slvt / len(cells)
 print(f"{arguments.design}: {slvt} SLVT of {len(cells)} standard cells")
+print(f"shares: RVT {rvt / len(cells):.4f}, LVT {lvt / len(cells):.4f}, SLVT {share:.4f}")
 raise SystemExit(judge(name, share <= LIMIT, f"{share:.4f}", f"<={LIMIT}"))
