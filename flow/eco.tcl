@@ -80,6 +80,9 @@ report_checks -path_delay min -scenes ff -group_path_count 3 -format full_clock_
 # by a few tenths of a picosecond.
 set block_db [ord::get_db_block]
 set bound_hold_margin 2                  ;# ps
+if {[info exists block(bound_hold_margin)]} {
+    set bound_hold_margin $block(bound_hold_margin)
+}
 set bound_hold_guard 0.5                 ;# ps
 set added 0
 for {set round 1} {$round <= 3} {incr round} {

@@ -25,10 +25,10 @@ name = "fakeram_256x128"
 model = ["build/twe_cluster_eco1/src/tb/models/fakeram_256x128.sv"]
 
 # HARDENED TILE
-# The grade's tile views come from its own build under build/twe_tile_900/ once
-# it is routed; until then these paths do not exist.
+# The grade's tile and the whole sign-off run that judged it.
 [[macro]]
 name = "twe_tile"
+report = "build/signoff/twe_tile_900/report.json"
 lef = "build/twe_tile_900/twe_tile.lef"
 gds = "build/twe_tile_900/final.gds"
 lib = { slow = "build/twe_tile_900/twe_tile_ss.lib", typical = "build/twe_tile_900/twe_tile_tt.lib", fast = "build/twe_tile_900/twe_tile_ff.lib" }

@@ -27,3 +27,9 @@ set block(routability_driven) 1
 # scan enable port at this period, and the port would then go without its
 # buffer.
 set block(root_gate_port_buffers) 1
+
+# HOLD UNDER THE CROSSTALK BOUND
+# The crosstalk check read hold on the issue_instr input paths 1.9 ps below
+# the eco stage's own figure (-0.1 against +1.8 ps), so the stage repairs
+# them to a wider margin here.
+set block(bound_hold_margin) 4           ;# ps
