@@ -21,6 +21,28 @@ twe_cluster,synth_cells,15640
 twe_cluster,throughput_geval_per_s,6.8
 twe_cluster,timed_endpoints,35722
 twe_cluster,wire_length_um,542088
+twe_cluster_900,bench_cycles,15406
+twe_cluster_900,bench_evaluations_per_cycle,8
+twe_cluster_900,bench_idle_end_ns,3466.8
+twe_cluster_900,bench_idle_start_ns,78
+twe_cluster_900,bench_two_tiles_end_ns,9644.2
+twe_cluster_900,bench_two_tiles_start_ns,7174.1
+twe_cluster_900,bench_workload_end_ns,9644.2
+twe_cluster_900,bench_workload_start_ns,7174.1
+twe_cluster_900,cell_area_um2,4578.7
+twe_cluster_900,core_area_um2,113114
+twe_cluster_900,die_area_um2,113263
+twe_cluster_900,excepted_endpoints,1180
+twe_cluster_900,exceptions,18
+twe_cluster_900,hold_slack_ns,0.008119
+twe_cluster_900,max_delays_ns,12.711
+twe_cluster_900,period_ns,1.111
+twe_cluster_900,power_mw,99.486
+twe_cluster_900,setup_slack_ns,0.07824
+twe_cluster_900,synth_cells,15631
+twe_cluster_900,throughput_geval_per_s,7.2
+twe_cluster_900,timed_endpoints,35722
+twe_cluster_900,wire_length_um,552097
 twe_cluster_eco1,bench_cycles,15388
 twe_cluster_eco1,bench_evaluations_per_cycle,8
 twe_cluster_eco1,bench_idle_end_ns,3662
@@ -63,3 +85,23 @@ twe_tile,setup_slack_ns,0.053451
 twe_tile,synth_cells,17306
 twe_tile,timed_endpoints,21842
 twe_tile,wire_length_um,224820
+twe_tile_900,bench_cycles,15406
+twe_tile_900,bench_evaluations_per_cycle,8
+twe_tile_900,bench_idle_end_ns,3466.8
+twe_tile_900,bench_idle_start_ns,78
+twe_tile_900,bench_two_tiles_end_ns,9644.2
+twe_tile_900,bench_two_tiles_start_ns,7174.1
+twe_tile_900,bench_workload_end_ns,9644.2
+twe_tile_900,bench_workload_start_ns,7174.1
+twe_tile_900,cell_area_um2,3993.74
+twe_tile_900,core_area_um2,6115.99
+twe_tile_900,die_area_um2,6458.79
+twe_tile_900,excepted_endpoints,0
+twe_tile_900,exceptions,2
+twe_tile_900,hold_slack_ns,0.005009
+twe_tile_900,period_ns,1.111
+twe_tile_900,power_mw,4.20288
+twe_tile_900,setup_slack_ns,0.04534
+twe_tile_900,synth_cells,17380
+twe_tile_900,timed_endpoints,21842
+twe_tile_900,wire_length_um,214476
