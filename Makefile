@@ -384,29 +384,33 @@ ir_maps: | $(IR_PYTHON)
 # The tables of the integration notes and the plan are written into
 # doc/generated from one whole run: both sign-off runs, the own checks and
 # the drop maps of both levels. The maps carry the run's name with hyphens
-# for spaces, so draw them first with notes_maps.
+# for spaces, so draw them first with notes_maps. With GRADE=900 the tables,
+# the maps and the fault cases' work folder carry the grade's suffix, so the
+# 850 MHz ones are kept.
 NOTES_RUN ?=
 NOTES_BUILD ?= build
-NOTES_CLUSTER ?= twe_cluster
-NOTES_FAULTS = build/notes_faults
+NOTES_TILE ?= twe_tile$(GRADE_SUFFIX)
+NOTES_CLUSTER ?= twe_cluster$(GRADE_SUFFIX)
+NOTES_FAULTS = build/notes_faults$(GRADE_SUFFIX)
+NOTES_FOLDERS = --grade $(GRADE) --tile-folder $(NOTES_TILE) --cluster-folder $(NOTES_CLUSTER)
 space := $(eval) $(eval)
-NOTES_IMAGE_NAME = $(subst $(space),-,$(strip $(NOTES_RUN)))
+NOTES_IMAGE_NAME = $(subst $(space),-,$(strip $(NOTES_RUN)))$(GRADE_SUFFIX)
 .PHONY: notes notes_maps check_faults_notes
 
 notes:
 	@test -n "$(strip $(NOTES_RUN))" || { echo "notes needs NOTES_RUN, the name of the run in $(NOTES_BUILD)"; exit 1; }
-	python3 -B scripts/notes_tables.py --run '$(NOTES_RUN)' --build $(NOTES_BUILD) --cluster-folder $(NOTES_CLUSTER)
+	python3 -B scripts/notes_tables.py --run '$(NOTES_RUN)' --build $(NOTES_BUILD) $(NOTES_FOLDERS)
 
 notes_maps:
 	@test -n "$(strip $(NOTES_RUN))" || { echo "notes_maps needs NOTES_RUN"; exit 1; }
-	$(MAKE) ir_maps LEVEL=twe_tile IR_NAME=$(NOTES_IMAGE_NAME) IR_RUN=$(NOTES_BUILD)/signoff/twe_tile
-	$(MAKE) ir_maps LEVEL=twe_cluster IR_NAME=$(NOTES_IMAGE_NAME) IR_RUN=$(NOTES_BUILD)/signoff/$(NOTES_CLUSTER) \
+	$(MAKE) ir_maps LEVEL=twe_tile GRADE=$(GRADE) IR_NAME=$(NOTES_IMAGE_NAME) IR_RUN=$(NOTES_BUILD)/signoff/$(NOTES_TILE)
+	$(MAKE) ir_maps LEVEL=twe_cluster GRADE=$(GRADE) IR_NAME=$(NOTES_IMAGE_NAME) IR_RUN=$(NOTES_BUILD)/signoff/$(NOTES_CLUSTER) \
 	    IR_BUMPS=$(NOTES_BUILD)/$(NOTES_CLUSTER)/bumps.csv
 
 # The generator must refuse a build with one report changed, for each case
 # of tests/cases/notes_faults.py. It needs a whole run, so it is not in CI.
 check_faults_notes:
-	python3 -B tests/cases/notes_faults.py $(NOTES_BUILD) $(NOTES_FAULTS)
+	python3 -B tests/cases/notes_faults.py $(NOTES_BUILD) $(NOTES_FAULTS) $(NOTES_FOLDERS)
 
 # WHOLE SIGN-OFF AND HAND-OFF
 # Five designs from a clean checkout to GDS, each with its whole sign-off

@@ -209,6 +209,62 @@ Resets
 applied alone. Their minimum lengths and what each clears are given in
 *Interface of the timing-window evaluator cluster*, section Resets.
 
+Speed grade at 900 MHz
+----------------------
+
+The 900 MHz grade is release 1.3's function, laid out again for a core clock
+period of 1.111 ns at SS. The tile is built from the released RTL and the
+cluster from ECO 1's, so CONFIG bits 15:12 read 1 as in section Hand-off.
+With ``GRADE=900``, ``make handoff LEVEL=twe_tile`` and
+``make handoff LEVEL=twe_cluster`` write the folders
+``build/handoff/twe_tile_900`` and ``build/handoff/twe_cluster_900``. They
+hold the files of section Hand-off under the same names, and
+``make check_handoff`` reads them back in the same way.
+
+The grade drops into release 1.3's place in the chip. The outlines, the
+tile's abstract, pins and pin order, the SRAM placement, the bumps and the
+grid are those of release 1.3, and sections Placement and pins and Power
+apply unchanged. The project's own check abstract_pins compares the grade
+tile's LEF with the 850 MHz tile's, outline and pin shapes in the same order.
+The timing models, netlists, parasitics, SDCs and GDS are the grade's own and
+must not be mixed with release 1.3's.
+
+The periods and budgets of the grade are set in
+``constraints/grade_900.sdc``. ``clk`` has a period of 1.111 ns, and
+``host_clk`` keeps its 1.6 ns. The port budgets are:
+
+=============================  ==================================================
+ports                          budget
+=============================  ==================================================
+tile exchange ports            723 ps of input and output delay on ``clk``
+                               outside the tile
+``host_rx_*``, ``host_tx_*``   0.72 ns of input and output delay on ``host_clk``
+``nbr_*``                      0.647 ns of input and output delay on ``clk``
+scan ports                     half of the period of each mode's clock
+=============================  ==================================================
+
+The tile's exchange ports keep 65% of the period outside the tile, rounded
+up to the next ps. The neighbour handshake keeps its 647 ps, because the
+wire between two clusters does not get faster. That wire then has
+647 + 647 - 1,111 = 183 ps.
+
+The tables below follow sections Power, Clocks and timing and Test. The
+SRAMs' full-access estimates are the plan's for the grade (section Speed
+grade at 900 MHz, Power), scaled with the frequency. The grade's drop maps
+carry the suffix ``_900`` after the run's name.
+
+.. include:: generated/ir_900.rst
+
+.. include:: generated/power_900.rst
+
+.. include:: generated/clocks_900.rst
+
+.. include:: generated/scan_900.rst
+
+.. include:: generated/bist_900.rst
+
+.. include:: generated/instances_900.rst
+
 Not provided
 ------------
 

@@ -15,20 +15,37 @@ CORNERS = ("SS", "TT", "FF")
 POWER_RUNS = ("workload", "idle", "two_tiles")
 LOAD_FACTOR = 1.25
 
+# GRADES
+# The 900 MHz grade's cluster runs ECO 1's patched bench, which its build
+# keeps in ECO 1's source folder. The grade's tables and maps carry the
+# suffix in their file names.
+GRADES = {
+    "850": {"suffix": "", "design": "design.json", "bench": ("repository", "tb/twe_testbench_pkg.sv")},
+    "900": {"suffix": "_900", "design": "designs/twe_cluster_900.json",
+            "bench": ("build", "twe_cluster_eco1/src/tb/twe_testbench_pkg.sv")},
+}
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--run", required=True, help="name of the run, as the notes cite it")
 parser.add_argument("--build", default="build", help="build folder of the run")
 parser.add_argument("--out", default=str(REPOSITORY / "doc" / "generated"))
 parser.add_argument("--images", default=str(REPOSITORY / "doc" / "images"), help="folder of the drop maps")
-parser.add_argument("--cluster-folder", default=CLUSTER,
-                    help="name of the cluster's build and sign-off folders, twe_cluster_eco1 for ECO 1")
+parser.add_argument("--grade", choices=sorted(GRADES), default="850", help="speed grade in MHz")
+parser.add_argument("--tile-folder",
+                    help="name of the tile's build and sign-off folders (default twe_tile, twe_tile_900 for the grade)")
+parser.add_argument("--cluster-folder",
+                    help="name of the cluster's build and sign-off folders (default twe_cluster, twe_cluster_900 for "
+                         "the grade), twe_cluster_eco1 for ECO 1")
 arguments = parser.parse_args()
-FOLDER = {TILE: TILE, CLUSTER: arguments.cluster_folder}
+GRADE = GRADES[arguments.grade]
+FOLDER = {TILE: arguments.tile_folder or TILE + GRADE["suffix"],
+          CLUSTER: arguments.cluster_folder or CLUSTER + GRADE["suffix"]}
+MAKE_GRADE = f" GRADE={arguments.grade}" if GRADE["suffix"] else ""
 
 run_name = " ".join(arguments.run.split())
 if not run_name:
     sys.exit("notes: the run needs a name")
-image_name = run_name.replace(" ", "-")
+image_name = run_name.replace(" ", "-") + GRADE["suffix"]
 build = pathlib.Path(arguments.build)
 images = pathlib.Path(arguments.images)
 
@@ -142,19 +159,25 @@ def supply_volts(sources, level):
 
 
 # DROP AND MAPS
+# Both runs must be of one grade, so the tile's core clock period must be the
+# cluster's.
 def ir_fragment():
     sources = Sources()
     rows = []
+    periods = {}
     for level in (TILE, CLUSTER):
         report, label = signoff_report(sources, level)
+        periods[label] = report_figure(report, label, "period_clk_ns")
         for rail in RAILS:
             rows.append((level, rail, drop_item(report, label, rail)))
+    if len(set(periods.values())) != 1:
+        raise Missing(" and ".join(f"{label} has period_clk_ns {period:g}" for label, period in periods.items()))
     maps = []
     for level in (TILE, CLUSTER):
         for rail in RAILS:
             image = images / f"{level}_ir_{rail.lower()}_{image_name}.png"
             if not image.is_file():
-                raise Missing(f"{image}: no drop map, draw the maps of the run with make notes_maps")
+                raise Missing(f"{image}: no drop map, draw the maps of the run with make notes_maps{MAKE_GRADE}")
             maps.append((level, rail, image.name))
 
     table = [("level", "rail", "worst drop", "budget", "worst pin")]
@@ -211,23 +234,34 @@ def block_count(sources):
 # The bench does not print its run masks, so they are read from the
 # testbench's own list of runs.
 def run_masks(sources):
-    path, label = sources.repository_file("tb/twe_testbench_pkg.sv")
+    where, relative = GRADE["bench"]
+    path, label = sources.repository_file(relative) if where == "repository" else sources.build_file(relative)
     masks = {}
     lines = lines_of(path, label)
     for run in ("workload", "two_tiles"):
         match = only_match(rf'^\s*"{run}":\s*run_workload\(8\'h([0-9A-Fa-f]{{2}})\);', lines, label, f"run {run}")
         masks[run] = int(match.group(1), 16)
-    return masks
+    return masks, label
 
 
-# The per-macro figures are the plan's, section SRAM power.
+# The per-macro figures are the plan's, section SRAM power. The full-access
+# figures of the 900 MHz grade are those of the grade's power table, whose
+# 850 MHz column must agree with section SRAM power.
 def sram_figures(sources):
     path, label = sources.repository_file("doc/plan.rst")
     lines = lines_of(path, label)
     figures = {}
     for size in ("256x128", "256x64"):
         match = only_match(rf"^{size}\s+\d+\s+(\S+) mW\s+(\S+) mW\s+\S+ mW\s*$", lines, label, f"SRAM power of {size}")
-        figures[f"fakeram_{size}"] = (number(match.group(1)), number(match.group(2)))
+        access, disabled = number(match.group(1)), number(match.group(2))
+        if arguments.grade != "850":
+            graded = only_match(rf"^full access, one {size} SRAM\s+(\S+) mW\s+(\S+) mW\s*$", lines, label,
+                                f"the grades' full access of {size}")
+            if number(graded.group(1)) != access:
+                raise Missing(f"{label}: full access of {size} at 850 MHz is {graded.group(1)} mW in the grades' table, "
+                              f"{match.group(1)} mW in section SRAM power")
+            access = number(graded.group(2))
+        figures[f"fakeram_{size}"] = (access, disabled)
     return figures
 
 
@@ -282,12 +316,12 @@ def sram_power(srams, figures, running):
 def power_fragment():
     sources = Sources()
     tiles = block_count(sources)
-    masks = run_masks(sources)
+    masks, bench_label = run_masks(sources)
     running = {"workload": None, "idle": set(),
                "two_tiles": {tile for tile in range(8) if masks["two_tiles"] >> tile & 1}}
     counts = {"workload": bin(masks["workload"]).count("1"), "idle": tiles, "two_tiles": len(running["two_tiles"])}
     if counts["workload"] != tiles:
-        raise Missing(f"tb/twe_testbench_pkg.sv: the workload runs {counts['workload']} tiles, the power check counts {tiles}")
+        raise Missing(f"{bench_label}: the workload runs {counts['workload']} tiles, the power check counts {tiles}")
     figures = sram_figures(sources)
     srams = def_macros(sources, set(figures))
     columns = {}
@@ -357,7 +391,7 @@ def power_fragment():
 # which is the figure given as the insertion.
 def clocks_fragment():
     sources = Sources()
-    design_path, design_label = sources.repository_file("design.json")
+    design_path, design_label = sources.repository_file(GRADE["design"])
     try:
         clocks = json.loads(design_path.read_text())["clocks"]
     except (OSError, ValueError, KeyError) as error:
@@ -366,6 +400,9 @@ def clocks_fragment():
     table = [("clock", "period", "insertion at SS, TT and FF", "port registers")]
     for clock in clocks:
         port = clock["port"]
+        period = report_figure(report, label, f"period_{port}_ns")
+        if abs(period - clock["period_ns"]) > 0.0005:
+            raise Missing(f"{label}: period_{port}_ns is {period:g} ns, {design_label} gives {clock['period_ns']:g} ns")
         means = []
         registers = set()
         for corner in CORNERS:
@@ -561,20 +598,20 @@ def paragraph(text):
 
 
 def header(sources):
-    return [f".. Generated by {SCRIPT} (make notes) from run {run_name}, reading:",
+    return [f".. Generated by {SCRIPT} (make notes{MAKE_GRADE}) from run {run_name}, reading:",
             *(f"   {name}" for name in sources.files), ""]
 
 
 FRAGMENTS = {
-    "ir.rst": ir_fragment,
-    "power.rst": power_fragment,
-    "clocks.rst": clocks_fragment,
-    "scan.rst": scan_fragment,
-    "bist.rst": bist_fragment,
-    "instances.rst": instances_fragment,
+    "ir": ir_fragment,
+    "power": power_fragment,
+    "clocks": clocks_fragment,
+    "scan": scan_fragment,
+    "bist": bist_fragment,
+    "instances": instances_fragment,
 }
-if arguments.cluster_folder != CLUSTER:
-    FRAGMENTS["eco.rst"] = eco_fragment
+if FOLDER[CLUSTER] != CLUSTER + GRADE["suffix"]:
+    FRAGMENTS["eco"] = eco_fragment
 
 # Every fragment is made before any is written, so a failed run leaves the
 # committed fragments as they were.
@@ -582,7 +619,7 @@ made = {}
 try:
     for name, make in FRAGMENTS.items():
         sources, body = make()
-        made[name] = header(sources) + body
+        made[f"{name}{GRADE['suffix']}.rst"] = header(sources) + body
 except Missing as error:
     sys.exit(f"notes: {error}")
 out = pathlib.Path(arguments.out)

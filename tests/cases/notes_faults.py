@@ -1,3 +1,4 @@
+import argparse
 import json
 import pathlib
 import re
@@ -9,11 +10,21 @@ import sys
 # a tree of links so that the large files are not copied. The generator must
 # exit non-zero, name the changed file and write no fragment.
 
-build, work = map(pathlib.Path, sys.argv[1:3])
+parser = argparse.ArgumentParser()
+parser.add_argument("build", type=pathlib.Path, help="build folder of a whole run")
+parser.add_argument("work", type=pathlib.Path)
+parser.add_argument("--grade", choices=("850", "900"), default="850")
+parser.add_argument("--tile-folder")
+parser.add_argument("--cluster-folder")
+arguments = parser.parse_args()
+build, work = arguments.build, arguments.work
+suffix = "" if arguments.grade == "850" else f"_{arguments.grade}"
+tile = arguments.tile_folder or f"twe_tile{suffix}"
+cluster = arguments.cluster_folder or f"twe_cluster{suffix}"
 repository = pathlib.Path(__file__).resolve().parents[2]
 generator = repository / "scripts" / "notes_tables.py"
 run = "fault case"
-image_name = run.replace(" ", "-")
+image_name = run.replace(" ", "-") + suffix
 
 
 def shadow(root, relative):
@@ -37,7 +48,7 @@ def without_drop(text):
 
 
 def without_hold_buffers(text):
-    return re.sub(r"(/twe_cluster/\S+: .*?)\d+ hold buffers, ", r"\1", text)
+    return re.sub(rf"(/{cluster}/\S+: .*?)\d+ hold buffers, ", r"\1", text)
 
 
 def without_bist_line(text):
@@ -48,22 +59,31 @@ def reworded_scan(text):
     return re.sub(r"(CHECK twe_tile\.scan_shift: PASS )(\d+)/(\d+)", r"\1\2 of \3", text)
 
 
+# The cluster's report gives the other grade's core clock period.
+def other_period(text):
+    report = json.loads(text)
+    report["figures"]["period_clk_ns"] = {"850": 1.111, "900": 1.176}[arguments.grade]
+    return json.dumps(report)
+
+
 def removed(text):
     return None
 
 
 CASES = [
-    ("drop", "signoff/twe_cluster/report.json", without_drop, "0 items ir drop/VSS"),
-    ("hold_buffers", "twe_cluster/checks/instances.log", without_hold_buffers, "no count of hold buffers"),
-    ("idle_power", "twe_cluster/checks/power/idle.tile.power", removed, "no such file"),
-    ("scan_line", "twe_tile/checks/scan/check.log", reworded_scan, "0 lines of the scan shift result"),
+    ("drop", f"signoff/{cluster}/report.json", without_drop, "0 items ir drop/VSS"),
+    ("period", f"signoff/{cluster}/report.json", other_period, "has period_clk_ns"),
+    ("hold_buffers", f"{cluster}/checks/instances.log", without_hold_buffers, "no count of hold buffers"),
+    ("idle_power", f"{cluster}/checks/power/idle.tile.power", removed, "no such file"),
+    ("scan_line", f"{tile}/checks/scan/check.log", reworded_scan, "0 lines of the scan shift result"),
     ("bist_line", None, without_bist_line, "stuck bits in SRAMs"),
 ]
 
 
 def generate(root, out, images):
     return subprocess.run([sys.executable, "-B", str(generator), "--run", run, "--build", str(root), "--out", str(out),
-                           "--images", str(images)], capture_output=True, text=True)
+                           "--images", str(images), "--grade", arguments.grade, "--tile-folder", tile,
+                           "--cluster-folder", cluster], capture_output=True, text=True)
 
 
 # The maps are only looked up, so empty files stand in for them.
@@ -84,7 +104,7 @@ failures = 0
 for name, relative, change, expected in CASES:
     root = work / name
     if relative is None:
-        logs = sorted((build / "signoff/twe_cluster/gatesim/final").glob("run.test=bist,*.ones.log"))
+        logs = sorted((build / f"signoff/{cluster}/gatesim/final").glob("run.test=bist,*.ones.log"))
         if len(logs) != 1:
             print(f"CHECK fault.notes.{name}: FAIL {len(logs)} BIST logs to plant into")
             failures += 1
