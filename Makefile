@@ -444,6 +444,9 @@ $(foreach grade,$(GRADES),signoff_tile_handoff_$(grade)): signoff_tile_handoff_%
 	$(MAKE) handoff LEVEL=twe_tile GRADE=$*
 	$(MAKE) -k tile_own_checks GRADE=$*
 
+# The grade's tile abstract is compared with the 850 MHz tile's hand-off.
+signoff_tile_handoff_900: signoff_tile_handoff_850
+
 $(foreach grade,$(GRADES),signoff_cluster_layout_$(grade)): signoff_cluster_layout_%: signoff_tile_layout_%
 	$(MAKE) gds LEVEL=twe_cluster GRADE=$*
 

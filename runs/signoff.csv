@@ -29,20 +29,20 @@ twe_cluster_900,bench_two_tiles_end_ns,9644.2
 twe_cluster_900,bench_two_tiles_start_ns,7174.1
 twe_cluster_900,bench_workload_end_ns,9644.2
 twe_cluster_900,bench_workload_start_ns,7174.1
-twe_cluster_900,cell_area_um2,4578.7
+twe_cluster_900,cell_area_um2,4185.38
 twe_cluster_900,core_area_um2,113114
 twe_cluster_900,die_area_um2,113263
 twe_cluster_900,excepted_endpoints,1180
 twe_cluster_900,exceptions,18
-twe_cluster_900,hold_slack_ns,0.008119
+twe_cluster_900,hold_slack_ns,0.005793
 twe_cluster_900,max_delays_ns,12.711
 twe_cluster_900,period_ns,1.111
-twe_cluster_900,power_mw,99.486
-twe_cluster_900,setup_slack_ns,0.07824
-twe_cluster_900,synth_cells,15631
+twe_cluster_900,power_mw,132.401
+twe_cluster_900,setup_slack_ns,0.081123
+twe_cluster_900,synth_cells,15614
 twe_cluster_900,throughput_geval_per_s,7.2
 twe_cluster_900,timed_endpoints,35722
-twe_cluster_900,wire_length_um,552097
+twe_cluster_900,wire_length_um,537950
 twe_cluster_eco1,bench_cycles,15388
 twe_cluster_eco1,bench_evaluations_per_cycle,8
 twe_cluster_eco1,bench_idle_end_ns,3662
@@ -93,15 +93,15 @@ twe_tile_900,bench_two_tiles_end_ns,9644.2
 twe_tile_900,bench_two_tiles_start_ns,7174.1
 twe_tile_900,bench_workload_end_ns,9644.2
 twe_tile_900,bench_workload_start_ns,7174.1
-twe_tile_900,cell_area_um2,3993.74
+twe_tile_900,cell_area_um2,4009.63
 twe_tile_900,core_area_um2,6115.99
 twe_tile_900,die_area_um2,6458.79
 twe_tile_900,excepted_endpoints,0
 twe_tile_900,exceptions,2
-twe_tile_900,hold_slack_ns,0.005009
+twe_tile_900,hold_slack_ns,0.008229
 twe_tile_900,period_ns,1.111
-twe_tile_900,power_mw,4.20288
-twe_tile_900,setup_slack_ns,0.04534
+twe_tile_900,power_mw,4.20886
+twe_tile_900,setup_slack_ns,0.045542
 twe_tile_900,synth_cells,17380
 twe_tile_900,timed_endpoints,21842
-twe_tile_900,wire_length_um,214476
+twe_tile_900,wire_length_um,214686
