@@ -319,9 +319,14 @@ $(POWER_OUT)/%.unknown.log: $(POWER_OUT)/%.top.saif $(POWER_OUT)/%.tile.saif
 # BOUND
 # Time at x in a run's window is counted as toggling at the same signal's
 # rate in the workload run.
-$(POWER_OUT)/%.bound.saif: $(POWER_OUT)/%.saif
-	@$(CHECK_PYTHON) scripts/checks/power_bound.py --name twe_cluster --run $< --design $(CLUSTER_DESIGN) \
-	    --full $(POWER_OUT)/workload.$(lastword $(subst ., ,$*)).saif --output $@ > $@.log || { cat $@.log; exit 1; }
+# The workload's file of the same part is a prerequisite, since the runs are
+# simulated side by side under make -j.
+define power_bound_rule
+$(POWER_OUT)/%.$(1).bound.saif: $(POWER_OUT)/%.$(1).saif $(POWER_OUT)/workload.$(1).saif
+	@$$(CHECK_PYTHON) scripts/checks/power_bound.py --name twe_cluster --run $$< --design $$(CLUSTER_DESIGN) \
+	    --full $(POWER_OUT)/workload.$(1).saif --output $$@ > $$@.log || { cat $$@.log; exit 1; }
+endef
+$(foreach part,$(POWER_PARTS),$(eval $(call power_bound_rule,$(part))))
 
 power_count_top = 1
 power_count_tile = $$(wc -w < $(POWER_OUT)/block.scopes)
