@@ -9,7 +9,7 @@ evaluator cluster*). Each fix is now in the plan or the interface note.
 DR-9 to DR-13 come from a review of the 900 MHz grade's plan and limits
 (the plan, section Speed grade at 900 MHz), made from the side of the
 budgets. Their fixes are in that section and in the grade's constraints, and
-their runs are still to come.
+their runs are those of release 1.4.
 ECO-1 to ECO-7 are the hazards of the counter clears of ECO 1 (the
 interface note, sections Counter clears and Revisions) and of its layout.
 Their bench run is the ECO's ``counter_clears`` on the patched copy, and the
@@ -207,7 +207,7 @@ runs are those of the plan, section Verification.
        +135.8 ps at 850 MHz and can give up 65 ps.
      - sign-off slack and constrained checks of ``twe_cluster_900`` under
        647 ps
-     - open: grade runs pending
+     - passed: run release-1.4, top setup +81.1 ps on the ``nbr_*`` paths
    * - DR-10
      - The long-run hazard rate is set by the host link, which drains one
        record per 625 MHz beat, 0.69 records per core cycle at 900 MHz
@@ -223,7 +223,7 @@ runs are those of the plan, section Verification.
        crossings and the log backpressure see the grade's clock ratio.
      - bench runs of ``twe_cluster_900`` at 1.111 ns, log_backpressure among
        them
-     - open: grade runs pending
+     - passed: run release-1.4, every bench run at 1.111 ns
    * - DR-11
      - No room for upsizing in a fixed outline. The routed tile stands at
        65.3% of its core against the floorplan check's ceiling of 66%, with
@@ -236,7 +236,7 @@ runs are those of the plan, section Verification.
        range. A grade that needs more says so with its figures.
      - floorplan check on the grade's tile, placed and routed, and the
        utilization check
-     - open: grade runs pending
+     - passed: run release-1.4, tile 65.6% routed
    * - DR-12
      - The starting estimate took the tile's worst path for a register path
        and charged it the whole 65 ps, so the tile seemed to miss by 12 ps.
@@ -250,7 +250,7 @@ runs are those of the plan, section Verification.
        loop.
      - the grade's first placed tile at 1.111 ns, with its worst paths by
        class in run record grade-900-tile-placed
-     - open: grade runs pending
+     - passed: runs grade-900-tile-placed and grade-900-tile-routed
    * - DR-13
      - The tile's 65% exchange budget is not among the tile's locked limits.
        A tile configuration of the grade that set 60% on its ports would
@@ -262,7 +262,7 @@ runs are those of the plan, section Verification.
        tile configuration keeps 65% in and out.
      - flat check of the grade's cluster, every path with the ports, and the
        65% port budget in ``twe_tile_900``
-     - open: grade runs pending
+     - passed: run release-1.4, flat setup +81.5 ps and hold +5.8 ps
    * - ECO-1
      - Carry in flight at a clear. Each count's upper half takes the lower
        half's carry one cycle late, so a clear in the cycle after the lower

@@ -880,7 +880,9 @@ utilization after placement                    61.1%         60.7%
 =============================================  ============  ============
 
 The 900 MHz figures are those of the grade's first synthesis at 1.111 ns and
-its first placed tile.
+its first placed tile. After routing the grade's tile stands at 65.6% of
+its core, against 65.3% at 850 MHz (run release-1.4), under the floorplan
+check's 66%.
 
 Power
 ~~~~~
@@ -934,4 +936,34 @@ first.
 Results
 ~~~~~~~
 
-The grade's figures are given by its run records (``runs/grade-900-*``).
+The grade is signed off in run release-1.4, with no RTL change. The tile
+needed layout settings of its own (``flow/twe_tile/grade_900.tcl``), for
+reasons given in runs grade-900-tile-placed and grade-900-tile-routed:
+
+* release 1.3's core size, so that the outline and pins do not follow the
+  grade's slightly larger synthesis,
+* the clock spacing rule on M4 to M6 only, which the global router keeps,
+* a target density of 0.62 with routability-driven placement, which
+  spreads the crowded centre,
+* leaf clock clusters of up to 32 registers, which keep the port registers'
+  insertion near 850 MHz's,
+* the scan enable port's buffer placed ahead of the root gate,
+* hold under the crosstalk bound repaired to 4 ps.
+
+The cluster kept release 1.3's settings. Against the starting estimate:
+
+=============================================  ==============  ==============
+path class                                     estimate        release-1.4
+=============================================  ==============  ==============
+tile port paths (root clock gate's enable)     about +31 ps    +45.5 ps
+E1 and E2 stages, tile                         about +6 ps     +104.0 ps
+top                                            about +71 ps    +81.1 ps
+flat check, every path                         about +6 ps     +81.5 ps
+tile and top under the crosstalk bound         about -57 ps    +5.4, +9.2 ps
+=============================================  ==============  ==============
+
+The estimate was pessimistic for the register paths, since synthesis at
+1.111 ns made E2 faster, and for the crosstalk bound, which the ``eco``
+stage's threshold voltage swaps meet at both grades. The tile has 3.8%
+SLVT cells and the top 2.3%, under the 28% allowance.
+
