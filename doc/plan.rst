@@ -962,6 +962,11 @@ flat check, every path                         about +6 ps     +81.5 ps
 tile and top under the crosstalk bound         about -57 ps    +5.4, +9.2 ps
 =============================================  ==============  ==============
 
+The E1 and E2 figure is from ``make paths`` on the grade tile's final
+layout of run release-1.4-rc2, whose ``final.def`` is byte for byte that of
+run release-1.4; the others are sign-off's and the own checks' of run
+release-1.4.
+
 The estimate was pessimistic for the register paths, since synthesis at
 1.111 ns made E2 faster, and for the crosstalk bound, which the ``eco``
 stage's threshold voltage swaps meet at both grades. The tile has 3.8%

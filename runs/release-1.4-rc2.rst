@@ -1,5 +1,8 @@
-release-1.4: make signoff RELEASE=1 from a clean checkout
-=========================================================
+release-1.4-rc2: make signoff RELEASE=1 from a clean checkout at ef975fd
+=========================================================================
+
+This is the second release run of the grade. It did not make release 1.4;
+run release-1.4 did, at a later commit.
 
 ``make signoff RELEASE=1`` at commit ef975fd, in a fresh clone with an
 empty build folder, an empty HOME and the lock beside it, on 15 cores. It
@@ -37,10 +40,10 @@ commit ef975fd mends (below).
     CHECK twe_cluster.power: FAIL not measured: [Errno 2] No such file or directory: 'build/twe_cluster_eco1/checks/power/workload.top.saif'
     make[4]: *** [scripts/checks.mk:323: build/twe_cluster_eco1/checks/power/two_tiles.top.bound.saif] Error 1
 
-First release run
------------------
+First release run (release-1.4-rc1)
+-----------------------------------
 
-A first ``make signoff RELEASE=1`` at commit de99e70 gave SIGNOFF PASS for
+A first ``make signoff RELEASE=1`` at commit de99e70 (run release-1.4-rc1) gave SIGNOFF PASS for
 both tiles, and two faults:
 
 * The grade tile's own check abstract_pins ran before the 850 MHz tile's
@@ -105,8 +108,9 @@ Not checked
   one after another and did not meet it. Commit 9e13a3a names the
   prerequisite. The check was started again alone on this build, without
   the fix and without ``-j``, as ``make check_power`` with ECO 1's folders
-  and its own output folder; it was still running when this record was written and has no result
-  here.
+  and its own output folder (``build/twe_cluster_eco1/checks_rerun``). It
+  passed: idle ratio 0.072 (at most 0.15), two-tile ratio 0.309 (at most
+  0.42). That rerun is not part of the release run.
 * ECO 1's other own checks passed in the run: SLVT share, instances, scan
   shift, channels, latency, the floorplan rules, the hand-off read-back,
   the crosstalk bound (setup +8.1 ps, hold +2.0 ps), flat timing (setup

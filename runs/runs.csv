@@ -53,6 +53,10 @@ grade-900-tile-routed,twe_tile_900,groute,32.2,0.0,8.4,31 edges,not routed,3965.
 grade-900-tile-routed,twe_tile_900,droute,45.2,0.0,4.9,0,0,3965.1,900 MHz grade at 5237f40; standard cell area
 grade-900-tile-routed,twe_tile_900,signoff,45.3,0.0,5.0,0,0,3993.7,900 MHz grade at 5237f40; SIGNOFF PASS; crosstalk bound hold -0.1 ps (own check fails); sign-off cell area
 grade-900-cluster-routed,twe_cluster_900,signoff,78.2,0.0,8.1,0,0,,900 MHz grade at 5237f40 on the tile of grade-900-tile-routed; levels check failed on the tile report's location (mended in e5e0e5d); every own check passes; flat setup +79.0 ps hold +5.0 ps
-release-1.4,twe_tile_900,signoff,45.5,0.0,8.2,0,0,4009.6,make signoff RELEASE=1 from a clean clone at ef975fd; SIGNOFF PASS under the release bars; every own check passes
-release-1.4,twe_cluster_900,signoff,81.1,0.0,5.8,0,0,4185.4,make signoff RELEASE=1 from a clean clone at ef975fd; SIGNOFF PASS under the release bars; every own check passes; flat setup +81.5 ps hold +5.8 ps
-release-1.4,twe_cluster_eco1,signoff,135.8,0.0,7.0,0,0,4296.7,make signoff RELEASE=1 at ef975fd; SIGNOFF PASS under the release bars; final.def as release-1.3; own power check failed as not measured (missing prerequisite; mended in 9e13a3a); release 1.4 not made
+release-1.4-rc2,twe_tile_900,signoff,45.5,0.0,8.2,0,0,4009.6,make signoff RELEASE=1 from a clean clone at ef975fd; SIGNOFF PASS under the release bars; every own check passes
+release-1.4-rc2,twe_cluster_900,signoff,81.1,0.0,5.8,0,0,4185.4,make signoff RELEASE=1 from a clean clone at ef975fd; SIGNOFF PASS under the release bars; every own check passes; flat setup +81.5 ps hold +5.8 ps
+release-1.4-rc2,twe_cluster_eco1,signoff,135.8,0.0,7.0,0,0,4296.7,make signoff RELEASE=1 at ef975fd; SIGNOFF PASS under the release bars; final.def as release-1.3; own power check failed as not measured (missing prerequisite; mended in 9e13a3a); release 1.4 not made
+release-1.4,twe_tile,signoff,53.5,0.0,10.2,0,0,3991.9,make signoff RELEASE=1 from a clean clone at 7f7cfc7 on a quiet machine; SIGNOFF PASS under the release bars; final.def as release-1.3; every own check passes
+release-1.4,twe_cluster_eco1,signoff,135.8,0.0,7.0,0,0,4296.7,make signoff RELEASE=1 at 7f7cfc7; SIGNOFF PASS under the release bars; final.def as release-1.3; every own check passes; release 1.2 cluster also SIGNOFF PASS
+release-1.4,twe_tile_900,signoff,45.5,0.0,8.2,0,0,4009.6,make signoff RELEASE=1 at 7f7cfc7; SIGNOFF PASS under the release bars; every own check passes; final.def as release-1.4-rc2
+release-1.4,twe_cluster_900,signoff,81.1,0.0,5.8,0,0,4185.4,make signoff RELEASE=1 at 7f7cfc7; SIGNOFF PASS under the release bars; every own check passes; flat setup +81.5 ps hold +5.8 ps; final.def as release-1.4-rc2
