@@ -21,6 +21,11 @@ rules. This run makes release 1.4. Excerpts of the reports and every own
 check's result line are in ``release-1.4.txt``, written by
 ``scripts/release_excerpt.py`` from the run's log.
 
+CI: a trial of 7f7cfc7 on a clean clone with an empty HOME passed in
+14 min 21 s before the run, and a trial of 1f946ec (this record and the
+release scripts on top of 7f7cfc7) passed in 13 min 14 s after it, each
+alone on the machine.
+
 ::
 
     SIGNOFF PASS twe_tile_900: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
