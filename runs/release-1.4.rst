@@ -23,8 +23,8 @@ check's result line are in ``release-1.4.txt``, written by
 
 CI: a trial of 7f7cfc7 on a clean clone with an empty HOME passed in
 14 min 21 s before the run, and a trial of 1f946ec (this record and the
-release scripts on top of 7f7cfc7) passed in 13 min 14 s after it, each
-alone on the machine.
+release scripts on top of 7f7cfc7) passed in 13 min 14 s after it,
+the second alone on the machine.
 
 ::
 
