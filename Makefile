@@ -258,7 +258,7 @@ quick_signoff:
 FLOORPLAN_STAGE ?= placed
 FLOORPLAN_LOG = $(BUILD)/reports/check_floorplan.$(FLOORPLAN_STAGE).log
 BLOCK_SCANDEFS = $(foreach block,$(BLACKBOX_$(LEVEL)),$(call scandef_$(SCAN_FROM),$(block)))
-CHECK_RUN = CHECK_LEVEL=$(LEVEL) CHECK_BLOCK_SCANDEF='$(BLOCK_SCANDEFS)' openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+CHECK_RUN = CHECK_LEVEL=$(LEVEL) CHECK_CONFIG=$(CHECK_CONFIG) CHECK_BLOCK_SCANDEF='$(BLOCK_SCANDEFS)' openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 FAULTS = $(BUILD)/floorplan_faults
 
 check_floorplan: $(BUILD)/$(FLOORPLAN_STAGE).odb
@@ -285,12 +285,12 @@ fault_inputs_twe_cluster = CHECK_DEF=$(BUILD)/placed.def CHECK_SETTINGS=flow/$(L
 check_floorplan_faults: $(BUILD)/placed.odb
 	$(plant_floorplan_$(LEVEL))
 	if $(fault_inputs_$(LEVEL)) $(CHECK_RUN) > $(FAULTS)/check.log 2>&1; then \
-	    echo "floorplan check passed a layout with planted faults"; exit 1; fi
+	    echo "floorplan check of $(CHECK_CONFIG) passed a layout with planted faults"; exit 1; fi
 	@grep '^planted\|^FAIL' $(FAULTS)/check.log
 	for rule in $(PLANTED_FAULTS); do \
 	    grep -q "^FAIL $$rule:" $(FAULTS)/check.log || { echo "planted fault $$rule not found"; exit 1; }; \
 	done
-	@echo "floorplan check rejects the planted faults: $(PLANTED_FAULTS)"
+	@echo "floorplan check of $(CHECK_CONFIG) rejects the planted faults: $(PLANTED_FAULTS)"
 
 # PATH CLASSES
 # The worst setup path of each class at SS on one stage's layout (PATHS_STAGE),
@@ -509,7 +509,7 @@ crosstalk_twe_tile crosstalk_twe_cluster: crosstalk_%:
 
 # The grade's cluster runs on ECO 1's patched copy of the sources.
 xcheck:
-	$(if $(GRADE_SUFFIX),XCHECK_SRC=$(ECO1_SRC) XCHECK_OUT=build/twe_cluster$(GRADE_SUFFIX)/xcheck) tests/xcheck
+	XCHECK_CONFIG=$(CHECK_CONFIG_twe_cluster) $(if $(GRADE_SUFFIX),XCHECK_SRC=$(ECO1_SRC) XCHECK_OUT=build/twe_cluster$(GRADE_SUFFIX)/xcheck) tests/xcheck
 
 # The views handed to chip integration, from the last routed layout and the
 # parasitics of the level's whole sign-off run. The platform's extraction
@@ -583,6 +583,8 @@ ci_grade: $(addprefix ci_bench_,$(GRADE_CONFIGS))
 	signoff run signoff/twe_tile_900.toml --early build/twe_tile_900/synth.v --out build/signoff/twe_tile_900.early \
 	    > build/signoff_twe_tile_900.early.log 2>&1 || { tail -40 build/signoff_twe_tile_900.early.log; exit 1; }
 	tail -6 build/signoff_twe_tile_900.early.log
+	$(MAKE) place LEVEL=twe_tile GRADE=900
+	$(MAKE) ci_tile_checks LEVEL=twe_tile GRADE=900
 
 $(addprefix ci_bench_,$(GRADE_CONFIGS)): ci_bench_%: | build
 	signoff run signoff/$*.toml --only $(GRADE_CI_CHECKS_$*) --out build/signoff/$*.ci \
@@ -593,13 +595,22 @@ ci_flow:
 	$(MAKE) place LEVEL=twe_tile
 	$(MAKE) equiv LEVEL=twe_tile
 	$(MAKE) early LEVEL=twe_tile
-	$(MAKE) check_floorplan LEVEL=twe_tile
-	$(MAKE) check_floorplan_faults LEVEL=twe_tile
-	$(MAKE) checks LEVEL=twe_tile
-	$(MAKE) check_faults_latency check_faults_scan LEVEL=twe_tile
+	$(MAKE) ci_tile_checks LEVEL=twe_tile
+	$(MAKE) check_faults_latency LEVEL=twe_tile
 	$(MAKE) views LEVEL=twe_tile
 	$(MAKE) synth LEVEL=twe_cluster
 	$(MAKE) early LEVEL=twe_cluster
+
+# The tile's own checks on its placed layout, the floorplan check among
+# them, and each on its planted fault. Their lines name the tile's sign-off
+# configuration, twe_tile or twe_tile_900. The grade's abstract check needs
+# the hand-off of both grades and runs in make signoff only.
+.PHONY: ci_tile_checks
+ci_tile_checks:
+	$(MAKE) check_floorplan
+	$(MAKE) check_floorplan_faults
+	$(MAKE) check_slvt check_instances check_scan check_utilization
+	$(MAKE) check_faults_tile_layout check_faults_scan
 
 clean:
 	rm -rf $(BUILD)

@@ -21,6 +21,8 @@ array set target {
 }
 
 set level $env(CHECK_LEVEL)
+# The verdict names the sign-off configuration and the layout judged.
+set judged "$env(CHECK_CONFIG), [file tail $env(CHECK_DEF)]"
 set failures 0
 
 proc judge {rule passed text} {
@@ -490,7 +492,7 @@ judge layers [expr {[llength $above] == 0}] \
     "[llength $above] shapes above [target top_layer] for signals and [target supply_layer] for supplies, $routed routed nets read[expr {[llength $above] ? {: } : {}}][join [lrange [lsort -unique $above] 0 4] {, }]"
 
 if {$failures > 0} {
-    puts "floorplan check: $failures rules failed"
+    puts "floorplan check of $judged: $failures rules failed"
     exit 1
 }
-puts "floorplan check: all rules pass"
+puts "floorplan check of $judged: all rules pass"

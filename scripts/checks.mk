@@ -22,6 +22,15 @@ level_build = $(if $(filter twe_cluster,$(1)),$(CLUSTER_BUILD),$(TILE_BUILD))
 level_handoff = $(if $(filter twe_cluster,$(1)),$(CLUSTER_HANDOFF),$(TILE_HANDOFF))
 cluster_sources = $(patsubst rtl/%,$(CLUSTER_RTL_DIR)/%,$(patsubst tb/%,$(CLUSTER_TB_DIR)/%,$(1)))
 
+# RESULT NAMES
+# Each result line names the sign-off configuration of the design that it
+# judged: the tile of the grade, or the cluster whose folders are read
+# (ECO 1's make sets CLUSTER_CONFIG to its own configuration). A check of
+# one level that also reads the other names the level that it judges.
+CHECK_CONFIG_twe_tile = twe_tile$(GRADE_SUFFIX)
+CHECK_CONFIG_twe_cluster = $(basename $(notdir $(CLUSTER_CONFIG)))
+CHECK_CONFIG = $(CHECK_CONFIG_$(LEVEL))
+
 # A level is judged on its newest layout from placement on, and the scan
 # shift on its newest netlist with stitched chains. The newest file is taken
 # rather than the last stage, because a stage rerun leaves the later stages
@@ -99,16 +108,16 @@ SIMULATE_AND_SHOW = ( $(SIMULATE) || { cat $(SIM_LOG); exit 1; }; cat $(SIM_LOG)
 checks: check_slvt check_instances check_scan $(if $(filter twe_tile,$(LEVEL)),check_utilization $(if $(GRADE_SUFFIX),check_grade_lef),check_channels check_latency check_power)
 
 # SLVT SHARE
-slvt_run = $(CHECK_PYTHON) scripts/checks/slvt.py --level $(1) --lef $(CELL_LEFS) $(wildcard $(MACRO_LEFS)) --design
+slvt_run = $(CHECK_PYTHON) scripts/checks/slvt.py --config $(CHECK_CONFIG_$(1)) --lef $(CELL_LEFS) $(wildcard $(MACRO_LEFS)) --design
 
 check_slvt:
-	$(call run_check,$(LEVEL).slvt_share,$(CHECKS_OUT)/slvt.log,$(call slvt_run,$(LEVEL)) $(or $(LEVEL_DESIGN),$(BUILD)/placed.def))
+	$(call run_check,$(CHECK_CONFIG).slvt_share,$(CHECKS_OUT)/slvt.log,$(call slvt_run,$(LEVEL)) $(or $(LEVEL_DESIGN),$(BUILD)/placed.def))
 
 # INSTANCE COUNTS
-INSTANCES_RUN = $(CHECK_PYTHON) scripts/checks/instances.py --lef $(CELL_LEFS) $(wildcard $(CLUSTER_MACRO_LEFS)) --tile-def
+instances_run = $(CHECK_PYTHON) scripts/checks/instances.py --config $(CHECK_CONFIG_$(1)) --lef $(CELL_LEFS) $(wildcard $(CLUSTER_MACRO_LEFS)) --tile-def
 
 check_instances:
-	$(call run_check,$(LEVEL).instances,$(CHECKS_OUT)/instances.log,$(INSTANCES_RUN) $(or $(TILE_DEF),$(TILE_BUILD)/placed.def) \
+	$(call run_check,$(CHECK_CONFIG).instances,$(CHECKS_OUT)/instances.log,$(call instances_run,$(LEVEL)) $(or $(TILE_DEF),$(TILE_BUILD)/placed.def) \
 	    $(if $(filter twe_cluster,$(LEVEL)),--cluster-def $(or $(CLUSTER_DEF),$(CLUSTER_BUILD)/placed.def)))
 
 # TILE ABSTRACT OF A GRADE
@@ -116,27 +125,27 @@ check_instances:
 # every pin's shapes, in the same order, as in the 850 MHz tile's hand-off.
 REFERENCE_LEF ?= build/handoff/twe_tile/twe_tile.lef
 GRADE_LEF = $(TILE_HANDOFF)/twe_tile.lef
-LEF_MATCH_RUN = $(CHECK_PYTHON) scripts/checks/lef_match.py --name twe_tile$(GRADE_SUFFIX).abstract_pins --reference $(REFERENCE_LEF) --lef
+LEF_MATCH_RUN = $(CHECK_PYTHON) scripts/checks/lef_match.py --name $(CHECK_CONFIG_twe_tile).abstract_pins --reference $(REFERENCE_LEF) --lef
 
 check_grade_lef:
-	$(call run_check,twe_tile$(GRADE_SUFFIX).abstract_pins,$(CHECKS_OUT)/grade_lef.log,$(LEF_MATCH_RUN) $(GRADE_LEF))
+	$(call run_check,$(CHECK_CONFIG_twe_tile).abstract_pins,$(CHECKS_OUT)/grade_lef.log,$(LEF_MATCH_RUN) $(GRADE_LEF))
 
 # A pin moved by one track must fail the comparison.
 check_faults_grade_lef:
 	@mkdir -p $(FAULTS_OUT)
-	$(call expect_failure,twe_tile$(GRADE_SUFFIX).abstract_pins,$(FAULTS_OUT)/grade_lef.log,\
+	$(call expect_failure,$(CHECK_CONFIG_twe_tile).abstract_pins,$(FAULTS_OUT)/grade_lef.log,\
 	    awk '/^ *RECT/ && !moved { $$3 += 0.032; moved = 1 } { print }' $(GRADE_LEF) > $(FAULTS_OUT)/grade.lef; \
 	    $(LEF_MATCH_RUN) $(FAULTS_OUT)/grade.lef)
 
 # UTILIZATION AND CHANNELS
-UTILIZATION_RUN = CHECK_LEVEL=twe_tile $(CHECK_OPENROAD) scripts/checks/utilization.tcl
-CHANNELS_RUN = FLOW_MACRO_LEFS='$(CLUSTER_MACRO_LEFS)' $(CHECK_OPENROAD) scripts/checks/channels.tcl
+UTILIZATION_RUN = CHECK_LEVEL=twe_tile CHECK_CONFIG=$(CHECK_CONFIG_twe_tile) $(CHECK_OPENROAD) scripts/checks/utilization.tcl
+CHANNELS_RUN = CHECK_CONFIG=$(CHECK_CONFIG_twe_cluster) FLOW_MACRO_LEFS='$(CLUSTER_MACRO_LEFS)' $(CHECK_OPENROAD) scripts/checks/channels.tcl
 
 check_utilization:
-	$(call run_check,twe_tile.utilization,$(CHECKS_OUT)/utilization.log,CHECK_DEF=$(or $(TILE_DEF),$(TILE_BUILD)/placed.def) $(UTILIZATION_RUN))
+	$(call run_check,$(CHECK_CONFIG_twe_tile).utilization,$(CHECKS_OUT)/utilization.log,CHECK_DEF=$(or $(TILE_DEF),$(TILE_BUILD)/placed.def) $(UTILIZATION_RUN))
 
 check_channels:
-	$(call run_check,twe_cluster.channels,$(CHECKS_OUT)/channels.log,CHECK_DEF=$(or $(CLUSTER_DEF),$(CLUSTER_BUILD)/placed.def) $(CHANNELS_RUN))
+	$(call run_check,$(CHECK_CONFIG_twe_cluster).channels,$(CHECKS_OUT)/channels.log,CHECK_DEF=$(or $(CLUSTER_DEF),$(CLUSTER_BUILD)/placed.def) $(CHANNELS_RUN))
 
 # LATENCY
 LATENCY_OUT = $(CHECKS_OUT)/latency
@@ -144,20 +153,24 @@ LATENCY_FILES = $(CLUSTER_RTL_DIR)/twe_pkg.sv scripts/checks/latency_tb.sv \
     $(call cluster_sources,$(filter-out rtl/twe_pkg.sv,$(sort $(RTL_twe_cluster) $(RTL_twe_tile)))) \
     scripts/checks/sram_models.sv scripts/checks/sequential_cells.sv
 
+# The bench prints the result name that a header ahead of it defines.
+latency_name = echo '`define LATENCY_NAME "$(CHECK_CONFIG_twe_cluster).latency"' > $(1)/name.svh
+
 check_latency: SIM_TOP = latency_check
 check_latency: SIM_FILES = $(LATENCY_OUT)/files.f
 check_latency: SIM_LOG = $(LATENCY_OUT)/simulation.log
 check_latency:
-	@$(call require_simulator,twe_cluster.latency)
+	@$(call require_simulator,$(CHECK_CONFIG_twe_cluster).latency)
 	@mkdir -p $(LATENCY_OUT)
-	@printf '%s\n' $(LATENCY_FILES) > $(SIM_FILES)
-	$(call run_check,twe_cluster.latency,$(LATENCY_OUT)/check.log,$(SIMULATE_AND_SHOW))
+	@$(call latency_name,$(LATENCY_OUT))
+	@printf '%s\n' $(LATENCY_OUT)/name.svh $(LATENCY_FILES) > $(SIM_FILES)
+	$(call run_check,$(CHECK_CONFIG_twe_cluster).latency,$(LATENCY_OUT)/check.log,$(SIMULATE_AND_SHOW))
 
 # SCAN SHIFT
 SCAN_OUT = $(CHECKS_OUT)/scan
 CELL_MODELS_RUN = $(CHECK_PYTHON) scripts/checks/cell_models.py --kit-models $(KIT_MODELS) \
     --sequential scripts/checks/sequential_cells.sv --lef $(CELL_LEFS)
-scan_setup = $(CHECK_PYTHON) scripts/checks/scan_setup.py --level $(1) --count $(SCAN_CHAINS_$(1)) \
+scan_setup = $(CHECK_PYTHON) scripts/checks/scan_setup.py --level $(1) --config $(CHECK_CONFIG_$(1)) --count $(SCAN_CHAINS_$(1)) \
     --clocks $(CLOCKS_$(1)) --scandef $(3) $(if $(SCAN_BLOCK_DEF_$(1)),--block-scandef $(SCAN_BLOCK_DEF_$(1))) \
     --source $(4) --output $(2)
 
@@ -165,16 +178,16 @@ check_scan: SIM_TOP = scan_shift_check
 check_scan: SIM_FILES = $(SCAN_OUT)/files.f
 check_scan: SIM_LOG = $(SCAN_OUT)/simulation.log
 check_scan:
-	@$(call require_simulator,$(LEVEL).scan_shift)
-	@test -n "$(SCAN_NETLIST)" || { echo "CHECK $(LEVEL).scan_shift: FAIL not measured: no stitched netlist in $(BUILD)"; exit 1; }
+	@$(call require_simulator,$(CHECK_CONFIG).scan_shift)
+	@test -n "$(SCAN_NETLIST)" || { echo "CHECK $(CHECK_CONFIG).scan_shift: FAIL not measured: no stitched netlist in $(BUILD)"; exit 1; }
 	@for input in $(SCAN_NETLIST) $(SCAN_DEF) $(filter build/%,$(SCAN_BLOCKS_$(LEVEL))) $(SCAN_BLOCK_DEF_$(LEVEL)); do \
-	    test -f $$input || { echo "CHECK $(LEVEL).scan_shift: FAIL not measured: no $$input"; exit 1; }; \
+	    test -f $$input || { echo "CHECK $(CHECK_CONFIG).scan_shift: FAIL not measured: no $$input"; exit 1; }; \
 	done
 	@mkdir -p $(SCAN_OUT)
 	@$(CELL_MODELS_RUN) --output $(SCAN_OUT)/cells.v > $(SCAN_OUT)/cells.log
 	@$(call scan_setup,$(LEVEL),$(SCAN_OUT)/setup.svh,$(SCAN_DEF),$(SCAN_NETLIST)) > $(SCAN_OUT)/setup.log || { cat $(SCAN_OUT)/setup.log; exit 1; }
 	@printf '%s\n' $(SCAN_OUT)/setup.svh scripts/checks/scan_shift_tb.sv $(SCAN_BLOCKS_$(LEVEL)) $(SCAN_NETLIST) $(SCAN_OUT)/cells.v > $(SIM_FILES)
-	$(call run_check,$(LEVEL).scan_shift,$(SCAN_OUT)/check.log,$(SIMULATE_AND_SHOW))
+	$(call run_check,$(CHECK_CONFIG).scan_shift,$(SCAN_OUT)/check.log,$(SIMULATE_AND_SHOW))
 
 # BAD INPUTS
 # Each check meets a copy of a real input with one fault planted by a
@@ -188,32 +201,40 @@ plant = $(CHECK_PYTHON) tests/cases/layout_faults.py $(1) $(2) $(FAULTS_OUT)/$(1
 check_faults: check_faults_layout check_faults_latency check_faults_scan check_faults_power check_faults_power_bound $(if $(GRADE_SUFFIX),check_faults_grade_lef) \
     check_faults_flat check_faults_flat_ports check_faults_skew
 
-.PHONY: check_faults_layout check_faults_latency check_faults_scan
-check_faults_layout:
+# The tile's layout faults need only the tile's placed layout, so CI runs
+# them; the cluster's need the cluster's layout.
+.PHONY: check_faults_layout check_faults_tile_layout check_faults_cluster_layout check_faults_latency check_faults_scan
+check_faults_layout: check_faults_tile_layout check_faults_cluster_layout
+
+check_faults_tile_layout:
 	@mkdir -p $(FAULTS_OUT)
-	$(call expect_failure,twe_tile.slvt_share,$(FAULTS_OUT)/slvt.log,$(call plant,slvt,$(FAULT_TILE_DEF)) $(call slvt_run,twe_tile) $(FAULTS_OUT)/slvt.def)
-	$(call expect_failure,twe_tile.instances,$(FAULTS_OUT)/instances.log,$(call plant,instances,$(FAULT_TILE_DEF)) $(INSTANCES_RUN) $(FAULTS_OUT)/instances.def)
-	$(call expect_failure,twe_cluster.top_logic_instances,$(FAULTS_OUT)/top_logic.log,$(call plant,top_logic,$(FAULT_CLUSTER_DEF)) $(INSTANCES_RUN) $(FAULT_TILE_DEF) --cluster-def $(FAULTS_OUT)/top_logic.def)
-	$(call expect_failure,twe_tile.utilization,$(FAULTS_OUT)/utilization.log,$(call plant,utilization,$(FAULT_TILE_DEF)) CHECK_DEF=$(FAULTS_OUT)/utilization.def $(UTILIZATION_RUN))
-	$(call expect_failure,twe_cluster.channels,$(FAULTS_OUT)/channels.log,$(call plant,channels,$(FAULT_CLUSTER_DEF)) CHECK_DEF=$(FAULTS_OUT)/channels.def $(CHANNELS_RUN))
+	$(call expect_failure,$(CHECK_CONFIG_twe_tile).slvt_share,$(FAULTS_OUT)/slvt.log,$(call plant,slvt,$(FAULT_TILE_DEF)) $(call slvt_run,twe_tile) $(FAULTS_OUT)/slvt.def)
+	$(call expect_failure,$(CHECK_CONFIG_twe_tile).instances,$(FAULTS_OUT)/instances.log,$(call plant,instances,$(FAULT_TILE_DEF)) $(call instances_run,twe_tile) $(FAULTS_OUT)/instances.def)
+	$(call expect_failure,$(CHECK_CONFIG_twe_tile).utilization,$(FAULTS_OUT)/utilization.log,$(call plant,utilization,$(FAULT_TILE_DEF)) CHECK_DEF=$(FAULTS_OUT)/utilization.def $(UTILIZATION_RUN))
+
+check_faults_cluster_layout:
+	@mkdir -p $(FAULTS_OUT)
+	$(call expect_failure,$(CHECK_CONFIG_twe_cluster).top_logic_instances,$(FAULTS_OUT)/top_logic.log,$(call plant,top_logic,$(FAULT_CLUSTER_DEF)) $(call instances_run,twe_cluster) $(FAULT_TILE_DEF) --cluster-def $(FAULTS_OUT)/top_logic.def)
+	$(call expect_failure,$(CHECK_CONFIG_twe_cluster).channels,$(FAULTS_OUT)/channels.log,$(call plant,channels,$(FAULT_CLUSTER_DEF)) CHECK_DEF=$(FAULTS_OUT)/channels.def $(CHANNELS_RUN))
 
 check_faults_latency: SIM_TOP = latency_check
 check_faults_latency: SIM_FILES = $(FAULTS_OUT)/latency/files.f
 check_faults_latency: SIM_LOG = $(FAULTS_OUT)/latency/simulation.log
 check_faults_latency:
-	@$(call require_simulator,twe_cluster.latency)
+	@$(call require_simulator,$(CHECK_CONFIG_twe_cluster).latency)
 	@mkdir -p $(FAULTS_OUT)/latency
 	@$(CHECK_PYTHON) tests/cases/late_import.py rtl/twe_tile.sv $(FAULTS_OUT)/latency/twe_tile.sv > $(FAULTS_OUT)/latency/plant.log
-	@printf '%s\n' $(patsubst rtl/twe_tile.sv,$(FAULTS_OUT)/latency/twe_tile.sv,$(LATENCY_FILES)) > $(SIM_FILES)
-	$(call expect_failure,twe_cluster.latency,$(FAULTS_OUT)/latency/check.log,$(SIMULATE_AND_SHOW))
+	@$(call latency_name,$(FAULTS_OUT)/latency)
+	@printf '%s\n' $(FAULTS_OUT)/latency/name.svh $(patsubst rtl/twe_tile.sv,$(FAULTS_OUT)/latency/twe_tile.sv,$(LATENCY_FILES)) > $(SIM_FILES)
+	$(call expect_failure,$(CHECK_CONFIG_twe_cluster).latency,$(FAULTS_OUT)/latency/check.log,$(SIMULATE_AND_SHOW))
 
 check_faults_scan: SIM_TOP = scan_shift_check
 check_faults_scan: SIM_FILES = $(FAULTS_OUT)/scan/files.f
 check_faults_scan: SIM_LOG = $(FAULTS_OUT)/scan/simulation.log
 check_faults_scan:
-	@$(call require_simulator,twe_tile.scan_shift)
-	@test -n "$(FAULT_SCAN_NETLIST)" || { echo "CHECK fault.twe_tile.scan_shift: FAIL no stitched tile netlist"; exit 1; }
-	@test -f $(FAULT_SCAN_DEF) || { echo "CHECK fault.twe_tile.scan_shift: FAIL no $(FAULT_SCAN_DEF)"; exit 1; }
+	@$(call require_simulator,$(CHECK_CONFIG_twe_tile).scan_shift)
+	@test -n "$(FAULT_SCAN_NETLIST)" || { echo "CHECK fault.$(CHECK_CONFIG_twe_tile).scan_shift: FAIL no stitched tile netlist"; exit 1; }
+	@test -f $(FAULT_SCAN_DEF) || { echo "CHECK fault.$(CHECK_CONFIG_twe_tile).scan_shift: FAIL no $(FAULT_SCAN_DEF)"; exit 1; }
 	@mkdir -p $(FAULTS_OUT)/scan
 	@$(CELL_MODELS_RUN) --output $(FAULTS_OUT)/scan/cells.v > $(FAULTS_OUT)/scan/cells.log
 	@$(call scan_setup,twe_tile,$(FAULTS_OUT)/scan/setup.svh,$(FAULT_SCAN_DEF),$(FAULTS_OUT)/scan/short.v) > $(FAULTS_OUT)/scan/setup.log \
@@ -222,7 +243,7 @@ check_faults_scan:
 	    $(FAULTS_OUT)/scan/short.v > $(FAULTS_OUT)/scan/plant.log
 	@printf '%s\n' $(FAULTS_OUT)/scan/setup.svh scripts/checks/scan_shift_tb.sv $(FAULTS_OUT)/scan/short.v \
 	    $(FAULTS_OUT)/scan/cells.v > $(SIM_FILES)
-	$(call expect_failure,twe_tile.scan_shift,$(FAULTS_OUT)/scan/check.log,$(SIMULATE_AND_SHOW))
+	$(call expect_failure,$(CHECK_CONFIG_twe_tile).scan_shift,$(FAULTS_OUT)/scan/check.log,$(SIMULATE_AND_SHOW))
 
 # POWER RATIOS
 # The testbench's runs drive the final netlists of both levels, with the
@@ -259,12 +280,12 @@ power_files = $(foreach part,$(POWER_PARTS),$(POWER_OUT)/$(1).$(part).power)
 
 $(POWER_OUT)/setup.done: FORCE
 	@for input in $(POWER_INPUTS); do \
-	    test -f $$input || { echo "CHECK twe_cluster.power: FAIL not measured: no $$input"; exit 1; }; \
+	    test -f $$input || { echo "CHECK $(CHECK_CONFIG_twe_cluster).power: FAIL not measured: no $$input"; exit 1; }; \
 	done
 	@mkdir -p $(POWER_OUT) $(dir $(VCD_ACTIVITY))
 	@$(CXX) -O2 -std=c++17 -o $(VCD_ACTIVITY) scripts/checks/vcd_activity.cpp
 	@$(CELL_MODELS_RUN) --output $(POWER_OUT)/cells.v > $(POWER_OUT)/cells.log
-	@$(CHECK_PYTHON) scripts/checks/power_setup.py --design $(CLUSTER_DESIGN) --signoff $(CLUSTER_CONFIG) \
+	@$(CHECK_PYTHON) scripts/checks/power_setup.py --config $(CHECK_CONFIG_twe_cluster) --design $(CLUSTER_DESIGN) --signoff $(CLUSTER_CONFIG) \
 	    --block twe_tile --netlists $(POWER_NETLISTS) --cells $(POWER_OUT)/cells.v --runs $(POWER_RUNS) \
 	    --output $(POWER_OUT) > $(POWER_OUT)/setup.log || { cat $(POWER_OUT)/setup.log; exit 1; }
 	@touch $@
@@ -274,13 +295,13 @@ $(POWER_OUT)/%.window: SIM_FILES = $(POWER_OUT)/files.f
 $(POWER_OUT)/%.window: SIM_LOG = $(POWER_OUT)/$*.first.log
 $(POWER_OUT)/%.window: SIM_ARGS = $(call power_plusargs,$*)
 $(POWER_OUT)/%.window: $(POWER_OUT)/setup.done
-	@$(call require_simulator,twe_cluster.power)
-	@$(SIMULATE) || { echo "CHECK twe_cluster.power: FAIL not measured: run $* failed, see $(SIM_LOG)"; exit 1; }
-	@grep -q '^BENCH PASS' $(SIM_LOG) || { echo "CHECK twe_cluster.power: FAIL not measured: run $* did not pass"; exit 1; }
+	@$(call require_simulator,$(CHECK_CONFIG_twe_cluster).power)
+	@$(SIMULATE) || { echo "CHECK $(CHECK_CONFIG_twe_cluster).power: FAIL not measured: run $* failed, see $(SIM_LOG)"; exit 1; }
+	@grep -q '^BENCH PASS' $(SIM_LOG) || { echo "CHECK $(CHECK_CONFIG_twe_cluster).power: FAIL not measured: run $* did not pass"; exit 1; }
 	@$(if $(POWER_PROLOGUE_$*),grep -q '^POWER NOTE .* register reads queued' $(SIM_LOG) \
-	    || { echo "CHECK twe_cluster.power: FAIL not measured: run $* queued no prologue"; exit 1; })
+	    || { echo "CHECK $(CHECK_CONFIG_twe_cluster).power: FAIL not measured: run $* queued no prologue"; exit 1; })
 	@echo "$(call power_figure,$*,start,$(SIM_LOG)) $(call power_figure,$*,end,$(SIM_LOG))" > $@
-	@test "$$(wc -w < $@)" = 2 || { echo "CHECK twe_cluster.power: FAIL not measured: run $* printed no window"; exit 1; }
+	@test "$$(wc -w < $@)" = 2 || { echo "CHECK $(CHECK_CONFIG_twe_cluster).power: FAIL not measured: run $* printed no window"; exit 1; }
 
 # One dump gives both SAIF files, so the tile's is made with the top's.
 $(POWER_OUT)/%.top.saif: SIM_TOP = power_bench
@@ -289,9 +310,9 @@ $(POWER_OUT)/%.top.saif: SIM_LOG = $(POWER_OUT)/$*.dump.log
 $(POWER_OUT)/%.top.saif: SIM_ARGS = $(call power_plusargs,$*) +dump_file=$(POWER_OUT)/$*.vcd \
     +dump_from_ns=$$(cut -d' ' -f1 $(POWER_OUT)/$*.window) +dump_to_ns=$$(cut -d' ' -f2 $(POWER_OUT)/$*.window)
 $(POWER_OUT)/%.top.saif: $(POWER_OUT)/%.window
-	@$(SIMULATE) || { echo "CHECK twe_cluster.power: FAIL not measured: run $* failed with the dump, see $(SIM_LOG)"; exit 1; }
+	@$(SIMULATE) || { echo "CHECK $(CHECK_CONFIG_twe_cluster).power: FAIL not measured: run $* failed with the dump, see $(SIM_LOG)"; exit 1; }
 	@test "$(call power_figure,$*,start,$(SIM_LOG)) $(call power_figure,$*,end,$(SIM_LOG))" = "$$(cat $<)" \
-	    || { echo "CHECK twe_cluster.power: FAIL not measured: run $* moved its window when dumped"; exit 1; }
+	    || { echo "CHECK $(CHECK_CONFIG_twe_cluster).power: FAIL not measured: run $* moved its window when dumped"; exit 1; }
 	@$(CHECK_PYTHON) scripts/checks/vcd_window.py $(POWER_OUT)/$*.vcd > $(POWER_OUT)/$*.activity.log
 	@$(VCD_ACTIVITY) $(POWER_OUT)/$*.vcd $(POWER_OUT)/$*.tile.saif $$(cat $(POWER_OUT)/block.scopes) >> $(POWER_OUT)/$*.activity.log
 	@$(VCD_ACTIVITY) $(POWER_OUT)/$*.vcd $@ $$(cat $(POWER_OUT)/top.scopes) >> $(POWER_OUT)/$*.activity.log
@@ -304,7 +325,7 @@ $(POWER_OUT)/%.tile.saif: $(POWER_OUT)/%.top.saif
 # Every signal at x for part of a run's window is listed with its time at x,
 # its kind and its scope, in RUN.PART.unknown, and summed up in
 # RUN.unknown.log.
-power_unknown = $(CHECK_PYTHON) scripts/checks/power_unknown.py --saif $(POWER_OUT)/$(1).$(2).saif \
+power_unknown = $(CHECK_PYTHON) scripts/checks/power_unknown.py --config $(CHECK_CONFIG_twe_cluster) --saif $(POWER_OUT)/$(1).$(2).saif \
     --netlist $(POWER_NETLIST_$(2)) --cells $(POWER_OUT)/cells.v --list $(POWER_OUT)/$(1).$(2).unknown
 POWER_NETLIST_top = $(CLUSTER_BUILD)/final.v
 POWER_NETLIST_tile = $(TILE_BUILD)/final.v
@@ -323,7 +344,7 @@ $(POWER_OUT)/%.unknown.log: $(POWER_OUT)/%.top.saif $(POWER_OUT)/%.tile.saif
 # simulated side by side under make -j.
 define power_bound_rule
 $(POWER_OUT)/%.$(1).bound.saif: $(POWER_OUT)/%.$(1).saif $(POWER_OUT)/workload.$(1).saif
-	@$$(CHECK_PYTHON) scripts/checks/power_bound.py --name twe_cluster --run $$< --design $$(CLUSTER_DESIGN) \
+	@$$(CHECK_PYTHON) scripts/checks/power_bound.py --name $$(CHECK_CONFIG_twe_cluster) --run $$< --design $$(CLUSTER_DESIGN) \
 	    --full $(POWER_OUT)/workload.$(1).saif --output $$@ > $$@.log || { cat $$@.log; exit 1; }
 endef
 $(foreach part,$(POWER_PARTS),$(eval $(call power_bound_rule,$(part))))
@@ -333,11 +354,11 @@ power_count_tile = $$(wc -w < $(POWER_OUT)/block.scopes)
 
 # One power run for a part's activity file, the run's own or its bound.
 define power_run
-POWER_NAME=twe_cluster.power POWER_RUN=$(2) POWER_SAIF=$(3) POWER_RESULT=$(4) POWER_COUNT=$(power_count_$(1)) \
+POWER_NAME=$(CHECK_CONFIG_twe_cluster).power POWER_RUN=$(2) POWER_SAIF=$(3) POWER_RESULT=$(4) POWER_COUNT=$(power_count_$(1)) \
     POWER_DEF=$(POWER_DEF_$(1)) POWER_SPEF='$(POWER_SPEF_$(1))' POWER_LIBS='$(TT_LIBS) $(POWER_MACRO_LIBS_$(1))' \
     POWER_MACRO_LEFS='$(POWER_MACRO_LEFS_$(1))' POWER_SDC='$(POWER_SDC_$(1))' \
     $(CHECK_OPENROAD) scripts/checks/power.tcl > $(4).log 2>&1 \
-    || { grep '^CHECK' $(4).log || echo "CHECK twe_cluster.power: FAIL not measured: see $(4).log"; exit 1; }
+    || { grep '^CHECK' $(4).log || echo "CHECK $(CHECK_CONFIG_twe_cluster).power: FAIL not measured: see $(4).log"; exit 1; }
 endef
 
 define power_part
@@ -350,7 +371,7 @@ endef
 $(foreach part,$(POWER_PARTS),$(eval $(call power_part,$(part))))
 
 POWER_SCOPE = "the final netlists at TT: the top's standard cells and the eight tiles'"
-POWER_RATIO_RUN = $(CHECK_PYTHON) scripts/checks/power_ratio.py --name twe_cluster --scope $(POWER_SCOPE) \
+POWER_RATIO_RUN = $(CHECK_PYTHON) scripts/checks/power_ratio.py --name $(CHECK_CONFIG_twe_cluster) --scope $(POWER_SCOPE) \
     --full $(call power_files,workload)
 bound_files = $(foreach part,$(POWER_PARTS),$(POWER_OUT)/$(1).$(part).bound.power)
 
@@ -358,12 +379,12 @@ check_power: $(foreach run,$(POWER_RUNS),$(call power_files,$(run)) $(POWER_OUT)
     $(call bound_files,idle) $(call bound_files,two_tiles)
 	@head -qn1 $(foreach run,$(POWER_RUNS),$(POWER_OUT)/$(run).unknown.log)
 	@grep -h 'at x counted' $(POWER_OUT)/*.bound.saif.log
-	$(call run_check,twe_cluster.power,$(POWER_OUT)/check.log,$(POWER_RATIO_RUN) --idle $(call power_files,idle) \
+	$(call run_check,$(CHECK_CONFIG_twe_cluster).power,$(POWER_OUT)/check.log,$(POWER_RATIO_RUN) --idle $(call power_files,idle) \
 	    --two-tiles $(call power_files,two_tiles) --idle-bound $(call bound_files,idle) --two-tiles-bound $(call bound_files,two_tiles))
 
 # The bad input takes the full load's activity as the idle run's.
 check_faults_power: $(call power_files,workload) $(call power_files,two_tiles) $(call bound_files,two_tiles)
-	$(call expect_failure,twe_cluster.power,$(FAULTS_OUT)/power.log,$(POWER_RATIO_RUN) --idle $(call power_files,workload) \
+	$(call expect_failure,$(CHECK_CONFIG_twe_cluster).power,$(FAULTS_OUT)/power.log,$(POWER_RATIO_RUN) --idle $(call power_files,workload) \
 	    --two-tiles $(call power_files,two_tiles) --idle-bound $(call power_files,workload) \
 	    --two-tiles-bound $(call bound_files,two_tiles))
 
@@ -377,18 +398,18 @@ power_fault_files = $(foreach part,$(POWER_PARTS),$(POWER_FAULT_OUT)/idle.$(part
 $(POWER_FAULT_OUT)/idle.%.bound.power: $(POWER_OUT)/idle.%.saif $(POWER_OUT)/workload.%.saif
 	@mkdir -p $(POWER_FAULT_OUT)
 	@$(CHECK_PYTHON) tests/cases/still_signals_x.py $< $(POWER_FAULT_OUT)/idle.$*.saif > $(POWER_FAULT_OUT)/idle.$*.plant.log
-	@$(CHECK_PYTHON) scripts/checks/power_bound.py --name twe_cluster --run $(POWER_FAULT_OUT)/idle.$*.saif \
+	@$(CHECK_PYTHON) scripts/checks/power_bound.py --name $(CHECK_CONFIG_twe_cluster) --run $(POWER_FAULT_OUT)/idle.$*.saif \
 	    --full $(POWER_OUT)/workload.$*.saif --design $(CLUSTER_DESIGN) --output $(POWER_FAULT_OUT)/idle.$*.bound.saif \
 	    > $(POWER_FAULT_OUT)/idle.$*.bound.saif.log
 	@$(call power_run,$*,idle,$(POWER_FAULT_OUT)/idle.$*.bound.saif,$@)
 
 check_faults_power_bound: $(call power_files,workload) $(call power_files,idle) $(call power_files,two_tiles) \
     $(call bound_files,two_tiles) $(power_fault_files)
-	$(call expect_failure,twe_cluster.idle_power_bound,$(FAULTS_OUT)/power_bound.log,$(POWER_RATIO_RUN) --idle $(call power_files,idle) \
+	$(call expect_failure,$(CHECK_CONFIG_twe_cluster).idle_power_bound,$(FAULTS_OUT)/power_bound.log,$(POWER_RATIO_RUN) --idle $(call power_files,idle) \
 	    --two-tiles $(call power_files,two_tiles) --idle-bound $(power_fault_files) \
 	    --two-tiles-bound $(call bound_files,two_tiles))
-	@grep -q '^CHECK twe_cluster.idle_power_ratio: FAIL .*over the limit' $(FAULTS_OUT)/power_bound.log \
-	    || { echo "CHECK fault.twe_cluster.idle_power_bound: FAIL the bound did not fail, see $(FAULTS_OUT)/power_bound.log"; exit 1; }
+	@grep -q '^CHECK $(CHECK_CONFIG_twe_cluster).idle_power_ratio: FAIL .*over the limit' $(FAULTS_OUT)/power_bound.log \
+	    || { echo "CHECK fault.$(CHECK_CONFIG_twe_cluster).idle_power_bound: FAIL the bound did not fail, see $(FAULTS_OUT)/power_bound.log"; exit 1; }
 
 # FLAT TIMING ACROSS THE HIERARCHY
 # Reads the netlists and parasitics of both levels' last whole sign-off runs,
@@ -403,9 +424,9 @@ check_flat: check_flat_SS check_flat_FF
 
 check_flat_SS check_flat_FF: check_flat_%:
 	@mkdir -p $(FLAT_OUT)
-	$(call run_check,twe_cluster.flat_$*,$(FLAT_OUT)/$*.log,FLAT_CORNER=$* FLAT_LIBS='$(FLAT_LIBS_$*)' \
+	$(call run_check,$(CHECK_CONFIG_twe_cluster).flat_$*,$(FLAT_OUT)/$*.log,FLAT_CORNER=$* FLAT_LIBS='$(FLAT_LIBS_$*)' \
 	    FLAT_TILE_DIR=$(TILE_SIGNOFF) FLAT_TOP_DIR=$(CLUSTER_SIGNOFF) \
-	    FLAT_SDC=$(FLAT_SDC) sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl)
+	    FLAT_CONFIG=$(CHECK_CONFIG_twe_cluster) FLAT_SDC=$(FLAT_SDC) sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl)
 
 # The bad input is the functional SDC with clk cut from the grade's period
 # (1,176 or 1,111 ps) to 1,000 ps, which the tile's E2 paths cannot meet.
@@ -414,10 +435,10 @@ check_faults_flat:
 	@mkdir -p $(FLAT_OUT)/fault
 	sed 's/^create_clock -name clk -period $(FLAT_PERIOD)\(\.0*\)\? /create_clock -name clk -period 1000 /' $(FLAT_SDC) > $(FLAT_OUT)/fault/fast.sdc
 	@grep -q '^create_clock -name clk -period 1000 ' $(FLAT_OUT)/fault/fast.sdc \
-	    || { echo "CHECK fault.twe_cluster.flat_SS: FAIL no clk of $(FLAT_PERIOD) ps in $(FLAT_SDC) to cut"; exit 1; }
-	$(call expect_failure,twe_cluster.flat_SS,$(FLAT_OUT)/fault/SS.log,FLAT_CORNER=SS FLAT_LIBS='$(FLAT_LIBS_SS)' \
+	    || { echo "CHECK fault.$(CHECK_CONFIG_twe_cluster).flat_SS: FAIL no clk of $(FLAT_PERIOD) ps in $(FLAT_SDC) to cut"; exit 1; }
+	$(call expect_failure,$(CHECK_CONFIG_twe_cluster).flat_SS,$(FLAT_OUT)/fault/SS.log,FLAT_CORNER=SS FLAT_LIBS='$(FLAT_LIBS_SS)' \
 	    FLAT_TILE_DIR=$(TILE_SIGNOFF) FLAT_TOP_DIR=$(CLUSTER_SIGNOFF) \
-	    FLAT_SDC=$(FLAT_OUT)/fault/fast.sdc sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl)
+	    FLAT_CONFIG=$(CHECK_CONFIG_twe_cluster) FLAT_SDC=$(FLAT_OUT)/fault/fast.sdc sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl)
 
 # The bad input for the port paths is the functional SDC without its port
 # delays (tests/cases/no_port_delays.py). No port path is timed then, and the
@@ -426,13 +447,13 @@ check_faults_flat_ports:
 	@mkdir -p $(FLAT_OUT)/fault
 	$(CHECK_PYTHON) tests/cases/no_port_delays.py $(FLAT_SDC) $(FLAT_OUT)/fault/no_ports.sdc
 	@if FLAT_CORNER=SS FLAT_LIBS='$(FLAT_LIBS_SS)' FLAT_TILE_DIR=$(TILE_SIGNOFF) FLAT_TOP_DIR=$(CLUSTER_SIGNOFF) \
-	    FLAT_SDC=$(FLAT_OUT)/fault/no_ports.sdc sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl \
+	    FLAT_CONFIG=$(CHECK_CONFIG_twe_cluster) FLAT_SDC=$(FLAT_OUT)/fault/no_ports.sdc sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl \
 	    > $(FLAT_OUT)/fault/no_ports.log 2>&1; then status=0; else status=1; fi; \
-	if [ $$status = 1 ] && grep -q '^CHECK twe_cluster.flat_setup_SS: FAIL not measured: no timed path into an output port' \
+	if [ $$status = 1 ] && grep -q '^CHECK $(CHECK_CONFIG_twe_cluster).flat_setup_SS: FAIL not measured: no timed path into an output port' \
 	    $(FLAT_OUT)/fault/no_ports.log; then \
-	    echo "CHECK fault.twe_cluster.flat_ports_SS: PASS rejected, no port path to print"; \
+	    echo "CHECK fault.$(CHECK_CONFIG_twe_cluster).flat_ports_SS: PASS rejected, no port path to print"; \
 	else \
-	    echo "CHECK fault.twe_cluster.flat_ports_SS: FAIL the check did not stop without a port path, see $(FLAT_OUT)/fault/no_ports.log"; exit 1; \
+	    echo "CHECK fault.$(CHECK_CONFIG_twe_cluster).flat_ports_SS: FAIL the check did not stop without a port path, see $(FLAT_OUT)/fault/no_ports.log"; exit 1; \
 	fi
 
 # The bad input for the skew is the functional SDC with the clock cells of
@@ -443,11 +464,11 @@ check_faults_skew:
 	{ cat $(FLAT_SDC); \
 	  echo 'set_timing_derate -early -clock -cell_delay 2.0 [get_cells u_tile_3/*]'; \
 	  echo 'set_timing_derate -late -clock -cell_delay 2.0 [get_cells u_tile_3/*]'; } > $(FLAT_OUT)/fault/slow_tile.sdc
-	$(call expect_failure,twe_cluster.tile_skew_SS,$(FLAT_OUT)/fault/skew.log,FLAT_CORNER=SS FLAT_LIBS='$(FLAT_LIBS_SS)' \
+	$(call expect_failure,$(CHECK_CONFIG_twe_cluster).tile_skew_SS,$(FLAT_OUT)/fault/skew.log,FLAT_CORNER=SS FLAT_LIBS='$(FLAT_LIBS_SS)' \
 	    FLAT_TILE_DIR=$(TILE_SIGNOFF) FLAT_TOP_DIR=$(CLUSTER_SIGNOFF) \
-	    FLAT_SDC=$(FLAT_OUT)/fault/slow_tile.sdc sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl)
-	@grep '^CHECK twe_cluster.tile_skew_SS: FAIL [0-9]' $(FLAT_OUT)/fault/skew.log \
-	    || { echo "CHECK fault.twe_cluster.tile_skew_SS: FAIL the skew line did not fail, see $(FLAT_OUT)/fault/skew.log"; exit 1; }
+	    FLAT_CONFIG=$(CHECK_CONFIG_twe_cluster) FLAT_SDC=$(FLAT_OUT)/fault/slow_tile.sdc sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl)
+	@grep '^CHECK $(CHECK_CONFIG_twe_cluster).tile_skew_SS: FAIL [0-9]' $(FLAT_OUT)/fault/skew.log \
+	    || { echo "CHECK fault.$(CHECK_CONFIG_twe_cluster).tile_skew_SS: FAIL the skew line did not fail, see $(FLAT_OUT)/fault/skew.log"; exit 1; }
 
 # HAND-OFF VIEWS READ BACK
 # A level's hand-off folder is read alone, as chip integration reads it, with
@@ -475,20 +496,20 @@ handoff_lefs = $(TECH_LEF) $(CELL_LEFS) $(if $(MACROS_$(LEVEL)),$(HANDOFF_SRAM_L
     $(foreach block,$(HANDOFF_BLOCK_$(LEVEL)),$(HANDOFF_TILE_IN)/$(block).lef)
 
 # Run as $(call handoff_timing,FOLDER,MODE,CORNER).
-handoff_timing = HANDOFF_LEVEL=$(LEVEL) HANDOFF_DIR=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
+handoff_timing = HANDOFF_LEVEL=$(LEVEL) HANDOFF_CONFIG=$(CHECK_CONFIG) HANDOFF_DIR=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
     HANDOFF_LEFS='$(handoff_lefs)' HANDOFF_LIBS='$(call handoff_libs,$(3))' \
     HANDOFF_REPORT=$(HANDOFF_SIGNOFF) HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
     $(CHECK_OPENROAD) -threads 1 scripts/checks/handoff_timing.tcl
 
 # Run as $(call handoff_sdc,FOLDER,MODE).
-handoff_sdc = $(CHECK_PYTHON) scripts/checks/handoff_sdc.py --name $(LEVEL).handoff_sdc_$(2) $(1)/$(LEVEL)_$(2).sdc
+handoff_sdc = $(CHECK_PYTHON) scripts/checks/handoff_sdc.py --name $(CHECK_CONFIG).handoff_sdc_$(2) $(1)/$(LEVEL)_$(2).sdc
 
 # Run as $(call handoff_liberty,FOLDER,CORNER,PINS).
-handoff_liberty = HANDOFF_LEVEL=$(LEVEL) HANDOFF_CORNER=$(2) HANDOFF_LIBERTY=$(1)/$(LEVEL)_$(2).lib HANDOFF_PINS=$(3) \
+handoff_liberty = HANDOFF_LEVEL=$(LEVEL) HANDOFF_CONFIG=$(CHECK_CONFIG) HANDOFF_CORNER=$(2) HANDOFF_LIBERTY=$(1)/$(LEVEL)_$(2).lib HANDOFF_PINS=$(3) \
     sta -no_init -no_splash -exit -threads 1 scripts/checks/handoff_liberty.tcl
 
 # Run as $(call handoff_views,FOLDER,PINS FOLDER).
-handoff_views = $(PYTHON_EXE) -B scripts/checks/handoff_views.py --level $(LEVEL) --folder $(1) --ports doc/interface.rst \
+handoff_views = $(PYTHON_EXE) -B scripts/checks/handoff_views.py --level $(LEVEL) --config $(CHECK_CONFIG) --folder $(1) --ports doc/interface.rst \
     --layer-map $(LAYER_MAP) --lef $(CELL_LEFS) $(HANDOFF_SRAM_LEFS) --cell-gds $(GDS_CELLS) \
     --liberty-pins $(foreach corner,$(HANDOFF_LIBERTY_CORNERS),$(2)/$(corner).pins) \
     $(foreach block,$(HANDOFF_BLOCK_$(LEVEL)),--block $(block) --block-folder $(HANDOFF_TILE_IN))
@@ -501,16 +522,16 @@ check_handoff_liberty: $(addprefix check_handoff_,$(HANDOFF_LIBERTY_CORNERS))
 check_handoff_sdc: $(addprefix check_handoff_sdc_,$(HANDOFF_MODES))
 
 $(addprefix check_handoff_sdc_,$(HANDOFF_MODES)): check_handoff_sdc_%:
-	$(call run_check,$(LEVEL).handoff_sdc_$*,$(HANDOFF_OUT)/sdc_$*.log,$(call handoff_sdc,$(HANDOFF_IN),$*))
+	$(call run_check,$(CHECK_CONFIG).handoff_sdc_$*,$(HANDOFF_OUT)/sdc_$*.log,$(call handoff_sdc,$(HANDOFF_IN),$*))
 
 $(addprefix check_handoff_,$(HANDOFF_SESSIONS)): check_handoff_%:
-	$(call run_check,$(LEVEL).handoff_$*,$(HANDOFF_OUT)/$*.log,$(call handoff_timing,$(HANDOFF_IN),$(word 2,$(subst _, ,$*)),$(lastword $(subst _, ,$*))))
+	$(call run_check,$(CHECK_CONFIG).handoff_$*,$(HANDOFF_OUT)/$*.log,$(call handoff_timing,$(HANDOFF_IN),$(word 2,$(subst _, ,$*)),$(lastword $(subst _, ,$*))))
 
 $(addprefix check_handoff_,$(HANDOFF_LIBERTY_CORNERS)): check_handoff_%:
-	$(call run_check,$(LEVEL).handoff_liberty_$*,$(HANDOFF_OUT)/liberty_$*.log,$(call handoff_liberty,$(HANDOFF_IN),$*,$(HANDOFF_OUT)/$*.pins))
+	$(call run_check,$(CHECK_CONFIG).handoff_liberty_$*,$(HANDOFF_OUT)/liberty_$*.log,$(call handoff_liberty,$(HANDOFF_IN),$*,$(HANDOFF_OUT)/$*.pins))
 
 check_handoff_views: check_handoff_liberty
-	$(call run_check,$(LEVEL).handoff_views,$(HANDOFF_OUT)/views.log,$(call handoff_views,$(HANDOFF_IN),$(HANDOFF_OUT)))
+	$(call run_check,$(CHECK_CONFIG).handoff_views,$(HANDOFF_OUT)/views.log,$(call handoff_views,$(HANDOFF_IN),$(HANDOFF_OUT)))
 
 # The bad inputs are copies of the tile's hand-off folder from
 # tests/cases/handoff_faults.py: one without the LEF pin xin_valid, which the
@@ -525,8 +546,8 @@ check_handoff_views: check_handoff_liberty
 HANDOFF_FAULTS = $(FAULTS_OUT)/handoff
 handoff_read = $(foreach corner,$(HANDOFF_LIBERTY_CORNERS),$(call handoff_liberty,$(1),$(corner),$(2)/$(corner).pins) &&) \
     $(call handoff_views,$(1),$(2))
-require_line = grep -q '^CHECK $(LEVEL).handoff_$(1): FAIL [0-9]' $(2) \
-    || { echo "CHECK fault.$(LEVEL).handoff_$(1): FAIL the planted fault was not reported, see $(2)"; exit 1; }
+require_line = grep -q '^CHECK $(CHECK_CONFIG).handoff_$(1): FAIL [0-9]' $(2) \
+    || { echo "CHECK fault.$(CHECK_CONFIG).handoff_$(1): FAIL the planted fault was not reported, see $(2)"; exit 1; }
 
 .PHONY: handoff_faults
 check_faults: check_faults_handoff
@@ -538,20 +559,20 @@ handoff_faults:
 	@$(CHECK_PYTHON) tests/cases/handoff_faults.py $(HANDOFF_IN) $(HANDOFF_FAULTS) $(LEVEL) constraints/$(LEVEL)_func.sdc \
 	    > $(HANDOFF_FAULTS)/plant.log \
 	    || { cat $(HANDOFF_FAULTS)/plant.log; exit 1; }
-	$(call expect_failure,$(LEVEL).handoff_views,$(HANDOFF_FAULTS)/pin.log,$(call handoff_read,$(HANDOFF_FAULTS)/pin,$(HANDOFF_FAULTS)/pin.read))
+	$(call expect_failure,$(CHECK_CONFIG).handoff_views,$(HANDOFF_FAULTS)/pin.log,$(call handoff_read,$(HANDOFF_FAULTS)/pin,$(HANDOFF_FAULTS)/pin.read))
 	@$(foreach line,ports pins liberty_pins,$(call require_line,$(line),$(HANDOFF_FAULTS)/pin.log);)
-	$(call expect_failure,$(LEVEL).handoff_views,$(HANDOFF_FAULTS)/cell.log,$(call handoff_read,$(HANDOFF_FAULTS)/cell,$(HANDOFF_FAULTS)/cell.read))
+	$(call expect_failure,$(CHECK_CONFIG).handoff_views,$(HANDOFF_FAULTS)/cell.log,$(call handoff_read,$(HANDOFF_FAULTS)/cell,$(HANDOFF_FAULTS)/cell.read))
 	@$(call require_line,gds,$(HANDOFF_FAULTS)/cell.log)
-	$(call expect_failure,$(LEVEL).handoff_setup_func_SS,$(HANDOFF_FAULTS)/timing.log,$(call handoff_timing,$(HANDOFF_FAULTS)/cell,func,SS))
-	$(call expect_failure,$(LEVEL).handoff_sdc_func,$(HANDOFF_FAULTS)/sdc.log,$(call handoff_sdc,$(HANDOFF_FAULTS)/sourcing,func))
+	$(call expect_failure,$(CHECK_CONFIG).handoff_setup_func_SS,$(HANDOFF_FAULTS)/timing.log,$(call handoff_timing,$(HANDOFF_FAULTS)/cell,func,SS))
+	$(call expect_failure,$(CHECK_CONFIG).handoff_sdc_func,$(HANDOFF_FAULTS)/sdc.log,$(call handoff_sdc,$(HANDOFF_FAULTS)/sourcing,func))
 	@if $(call handoff_timing,$(HANDOFF_FAULTS)/sourcing,func,SS) > $(HANDOFF_FAULTS)/sourcing.log 2>&1; then \
-	    echo "CHECK fault.$(LEVEL).handoff_setup_func_SS: FAIL the session read an SDC that sources a file"; exit 1; fi
-	@result=$$(grep '^CHECK $(LEVEL).handoff_setup_func_SS: FAIL not measured: .*sources' $(HANDOFF_FAULTS)/sourcing.log) \
-	    || { echo "CHECK fault.$(LEVEL).handoff_setup_func_SS: FAIL the source line was not refused, see $(HANDOFF_FAULTS)/sourcing.log"; exit 1; }; \
-	echo "CHECK fault.$(LEVEL).handoff_setup_func_SS: PASS rejected, $${result#CHECK }"
-	$(call expect_failure,$(LEVEL).handoff_setup_shift_SS,$(HANDOFF_FAULTS)/held.log,$(call handoff_timing,$(HANDOFF_FAULTS)/held,shift,SS))
+	    echo "CHECK fault.$(CHECK_CONFIG).handoff_setup_func_SS: FAIL the session read an SDC that sources a file"; exit 1; fi
+	@result=$$(grep '^CHECK $(CHECK_CONFIG).handoff_setup_func_SS: FAIL not measured: .*sources' $(HANDOFF_FAULTS)/sourcing.log) \
+	    || { echo "CHECK fault.$(CHECK_CONFIG).handoff_setup_func_SS: FAIL the source line was not refused, see $(HANDOFF_FAULTS)/sourcing.log"; exit 1; }; \
+	echo "CHECK fault.$(CHECK_CONFIG).handoff_setup_func_SS: PASS rejected, $${result#CHECK }"
+	$(call expect_failure,$(CHECK_CONFIG).handoff_setup_shift_SS,$(HANDOFF_FAULTS)/held.log,$(call handoff_timing,$(HANDOFF_FAULTS)/held,shift,SS))
 	@grep -q '^CHECK .*check_setup warns' $(HANDOFF_FAULTS)/held.log \
-	    || { echo "CHECK fault.$(LEVEL).handoff_setup_shift_SS: FAIL check_setup did not warn, see $(HANDOFF_FAULTS)/held.log"; exit 1; }
+	    || { echo "CHECK fault.$(CHECK_CONFIG).handoff_setup_shift_SS: FAIL check_setup did not warn, see $(HANDOFF_FAULTS)/held.log"; exit 1; }
 
 # CROSSTALK BOUND
 # The routed layout is timed on the parasitics of the level's last whole
@@ -585,13 +606,13 @@ require_inputs = for input in $(2); do \
 	    test -f $$input || { echo "CHECK $(1): FAIL not measured: no $$input"; exit 1; }; \
 	done
 define crosstalk_run
-$(CHECK_PYTHON) scripts/checks/coupling_nets.py --name $(LEVEL).crosstalk_$(2) --spef $(3) --count $(CROSSTALK_NET_COUNT) \
+$(CHECK_PYTHON) scripts/checks/coupling_nets.py --name $(CHECK_CONFIG).crosstalk_$(2) --spef $(3) --count $(CROSSTALK_NET_COUNT) \
     --least-ff $(CROSSTALK_LEAST_FF) --output $(1)/$(2).nets && \
-$(CHECK_PYTHON) scripts/checks/scale_coupling.py --name $(LEVEL).crosstalk_$(2) --spef $(3) \
+$(CHECK_PYTHON) scripts/checks/scale_coupling.py --name $(CHECK_CONFIG).crosstalk_$(2) --spef $(3) \
     --factor $(CROSSTALK_LATE_FACTOR) --output $(1)/$(2).late.spef && \
-$(CHECK_PYTHON) scripts/checks/scale_coupling.py --name $(LEVEL).crosstalk_$(2) --spef $(3) \
+$(CHECK_PYTHON) scripts/checks/scale_coupling.py --name $(CHECK_CONFIG).crosstalk_$(2) --spef $(3) \
     --factor $(CROSSTALK_EARLY_FACTOR) --output $(1)/$(2).early.spef && \
-CROSSTALK_LEVEL=$(LEVEL) CROSSTALK_MODE=$(call crosstalk_mode,$(2)) CROSSTALK_CORNER=$(call crosstalk_corner,$(2)) \
+CROSSTALK_LEVEL=$(LEVEL) CROSSTALK_CONFIG=$(CHECK_CONFIG) CROSSTALK_MODE=$(call crosstalk_mode,$(2)) CROSSTALK_CORNER=$(call crosstalk_corner,$(2)) \
     CROSSTALK_LIBS='$(call crosstalk_libs,$(call crosstalk_corner,$(2)))' CROSSTALK_LEFS='$(CROSSTALK_LEFS)' \
     CROSSTALK_DEF=$(CROSSTALK_DEF) CROSSTALK_SDC=constraints/$(LEVEL)_$(call crosstalk_mode,$(2)).sdc CROSSTALK_GRADE_SDC=$(GRADE_SDC) \
     CROSSTALK_LATE_SPEF=$(1)/$(2).late.spef CROSSTALK_EARLY_SPEF=$(1)/$(2).early.spef \
@@ -606,9 +627,9 @@ check_crosstalk: $(addprefix check_crosstalk_,$(CROSSTALK_SESSIONS))
 check_crosstalk_reference: $(addprefix check_crosstalk_reference_,$(CROSSTALK_SESSIONS))
 
 $(addprefix check_crosstalk_,$(CROSSTALK_SESSIONS)): check_crosstalk_%:
-	@$(call require_inputs,$(LEVEL).crosstalk_$*,$(call crosstalk_inputs,$*))
+	@$(call require_inputs,$(CHECK_CONFIG).crosstalk_$*,$(call crosstalk_inputs,$*))
 	@mkdir -p $(CROSSTALK_OUT)
-	$(call run_check,$(LEVEL).crosstalk_$*,$(CROSSTALK_OUT)/$*.log,$(call crosstalk_run,$(CROSSTALK_OUT),$*,\
+	$(call run_check,$(CHECK_CONFIG).crosstalk_$*,$(CROSSTALK_OUT)/$*.log,$(call crosstalk_run,$(CROSSTALK_OUT),$*,\
 	    $(CROSSTALK_PARASITICS)/$(call crosstalk_corner,$*).spef,$(if $(filter setup_%,$*),CROSSTALK_TABLE=$(CROSSTALK_OUT)/$*.table))) \
 	    || { grep '^NET ' $(CROSSTALK_OUT)/$*.log; exit 1; }
 	@grep '^NET ' $(CROSSTALK_OUT)/$*.log || true
@@ -618,9 +639,9 @@ $(addprefix check_crosstalk_,$(CROSSTALK_SESSIONS)): check_crosstalk_%:
 $(addprefix check_crosstalk_reference_,$(CROSSTALK_SESSIONS)): CROSSTALK_LATE_FACTOR = 1
 $(addprefix check_crosstalk_reference_,$(CROSSTALK_SESSIONS)): CROSSTALK_EARLY_FACTOR = 1
 $(addprefix check_crosstalk_reference_,$(CROSSTALK_SESSIONS)): check_crosstalk_reference_%:
-	@$(call require_inputs,$(LEVEL).crosstalk_reference_$*,$(call crosstalk_inputs,$*))
+	@$(call require_inputs,$(CHECK_CONFIG).crosstalk_reference_$*,$(call crosstalk_inputs,$*))
 	@mkdir -p $(CROSSTALK_OUT)/reference
-	$(call run_check,$(LEVEL).crosstalk_reference_$*,$(CROSSTALK_OUT)/reference/$*.log,$(call crosstalk_run,$(CROSSTALK_OUT)/reference,$*,\
+	$(call run_check,$(CHECK_CONFIG).crosstalk_reference_$*,$(CROSSTALK_OUT)/reference/$*.log,$(call crosstalk_run,$(CROSSTALK_OUT)/reference,$*,\
 	    $(CROSSTALK_PARASITICS)/$(call crosstalk_corner,$*).spef,CROSSTALK_REFERENCE=1 CROSSTALK_TOLERANCE_PS=$(CROSSTALK_TOLERANCE_PS)))
 
 # The bad input is the tile's SPEF with every coupling capacitor three times
@@ -636,9 +657,9 @@ check_faults_crosstalk:
 crosstalk_faults: CROSSTALK_LATE_FACTOR = 1
 crosstalk_faults: CROSSTALK_EARLY_FACTOR = 1
 crosstalk_faults:
-	@$(call require_inputs,fault.$(LEVEL).crosstalk_setup_func_SS,$(call crosstalk_inputs,setup_func_SS))
+	@$(call require_inputs,fault.$(CHECK_CONFIG).crosstalk_setup_func_SS,$(call crosstalk_inputs,setup_func_SS))
 	@mkdir -p $(CROSSTALK_FAULTS)
 	@$(CHECK_PYTHON) tests/cases/heavy_coupling.py $(CROSSTALK_PARASITICS)/SS.spef $(CROSSTALK_FAULTS)/SS.spef 3 \
 	    > $(CROSSTALK_FAULTS)/plant.log
-	$(call expect_failure,$(LEVEL).crosstalk_setup_func_SS,$(CROSSTALK_FAULTS)/setup_func_SS.log,\
+	$(call expect_failure,$(CHECK_CONFIG).crosstalk_setup_func_SS,$(CROSSTALK_FAULTS)/setup_func_SS.log,\
 	    $(call crosstalk_run,$(CROSSTALK_FAULTS),setup_func_SS,$(CROSSTALK_FAULTS)/SS.spef))

@@ -42,6 +42,14 @@ FOLDER = {TILE: arguments.tile_folder or TILE + GRADE["suffix"],
           CLUSTER: arguments.cluster_folder or CLUSTER + GRADE["suffix"]}
 MAKE_GRADE = f" GRADE={arguments.grade}" if GRADE["suffix"] else ""
 
+
+# RESULT NAMES
+# An own check's line names the sign-off configuration of the design it
+# judged, which is also the name of the design's folders. Lines logged before
+# they named the configuration give the level's name instead.
+def result_name(level):
+    return rf"(?:{re.escape(FOLDER[level])}|{level})"
+
 run_name = " ".join(arguments.run.split())
 if not run_name:
     sys.exit("notes: the run needs a name")
@@ -218,7 +226,7 @@ def ratio_lines(sources):
     lines = lines_of(path, label)
     ratios = {}
     for run in ("idle", "two_tiles"):
-        match = only_match(rf"^CHECK {CLUSTER}\.{run}_power_ratio: (?:PASS|FAIL) (\S+) ", lines, label, f"the {run} ratio")
+        match = only_match(rf"^CHECK {result_name(CLUSTER)}\.{run}_power_ratio: (?:PASS|FAIL) (\S+) ", lines, label, f"the {run} ratio")
         ratios[run] = number(match.group(1))
     return ratios
 
@@ -429,7 +437,7 @@ def scan_fragment():
     results = []
     for level in (TILE, CLUSTER):
         path, label = sources.build_file(f"{FOLDER[level]}/checks/scan/check.log")
-        match = only_match(rf"^CHECK {level}\.scan_shift: (PASS|FAIL) (\d+)/(\d+) \d+ \((\S+)\)$", lines_of(path, label),
+        match = only_match(rf"^CHECK {result_name(level)}\.scan_shift: (PASS|FAIL) (\d+)/(\d+) \d+ \((\S+)\)$", lines_of(path, label),
                            label, "the scan shift result")
         results.append((level, int(match.group(2)), int(match.group(3)), match.group(4)))
     (_, tile_passed, tile_chains, tile_netlist), (_, cluster_passed, cluster_chains, cluster_netlist) = results
@@ -503,7 +511,7 @@ def instances_fragment():
         path, label = sources.build_file(f"{FOLDER[level]}/checks/instances.log")
         lines = lines_of(path, label)
         for check in checks:
-            match = only_match(rf"^CHECK {level}\.{check}: (?:PASS|FAIL) (\d+)/(\d+)=", lines, label, f"{level}.{check}")
+            match = only_match(rf"^CHECK {result_name(level)}\.{check}: (?:PASS|FAIL) (\d+)/(\d+)=", lines, label, f"{level}.{check}")
             counts[f"{level}.{check}"] = int(match.group(1))
             planned[f"{level}.{check}"] = int(match.group(2))
         if level == CLUSTER:

@@ -31,10 +31,17 @@ checks = [re.sub(r", loaded in \d+ s, timed in \d+ s", "", line) for line in lin
 if not verdicts or not checks:
     sys.exit(f"release_excerpt: {arguments.log} holds {len(verdicts)} verdict lines and {len(checks)} own check lines")
 
+# Own check lines name the sign-off configuration of the design they judged.
+# A log from before they did gives ECO 1's and the grade's cluster the
+# level's name, which the excerpt then says.
+clusters = [design for design in arguments.designs if design.startswith("twe_cluster_")]
+level_names = any(not any(re.match(rf"(CHECK |xcheck |floorplan check of ){design}\b", line) for line in checks)
+                  for design in clusters)
 print(f"Written by scripts/release_excerpt.py from the log and report.json files of run {arguments.run}: "
       f"make signoff RELEASE=1 at commit {arguments.commit} in a clean clone. "
-      "The own checks of ECO 1's cluster and of the grade's cluster both print twe_cluster.*; "
-      "each read the folders of its own design.")
+      + ("The own checks of ECO 1's cluster and of the grade's cluster both print twe_cluster.*; "
+         "each read the folders of its own design." if level_names else
+         "Each own check line names the sign-off configuration of the design that it judged."))
 print()
 print("\n".join(verdicts))
 print(lines[-1])

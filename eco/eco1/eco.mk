@@ -142,7 +142,7 @@ eco_flat:
 	$(SIGNOFF_QUEUE) $(MAKE) $(ECO1_KEEP) check_flat $(ECO1_FOLDERS)
 
 eco_xcheck: $(ECO1_SRC)/done
-	XCHECK_SRC=$(ECO1_SRC) XCHECK_OUT=$(ECO1)/xcheck tests/xcheck
+	XCHECK_CONFIG=$(basename $(notdir $(ECO1_CONFIG))) XCHECK_SRC=$(ECO1_SRC) XCHECK_OUT=$(ECO1)/xcheck tests/xcheck
 
 # PICTURE
 # The area of the change, with the ECO's cells highlighted.

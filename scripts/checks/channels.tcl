@@ -1,5 +1,5 @@
 set limit 12.0
-set name twe_cluster.channels
+set name $env(CHECK_CONFIG).channels
 
 proc give_up {text} {
     global name

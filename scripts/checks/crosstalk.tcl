@@ -6,7 +6,7 @@ set corner $env(CROSSTALK_CORNER)
 set check [expr {$corner eq "SS" ? "setup" : "hold"}]
 set path_delay [expr {$check eq "setup" ? "max" : "min"}]
 set reference [expr {[info exists env(CROSSTALK_REFERENCE)] && $env(CROSSTALK_REFERENCE)}]
-set name "$level.crosstalk_[expr {$reference ? "reference_" : ""}]${check}_${mode}_$corner"
+set name "$env(CROSSTALK_CONFIG).crosstalk_[expr {$reference ? "reference_" : ""}]${check}_${mode}_$corner"
 set started [clock seconds]
 
 proc give_up {reason} {

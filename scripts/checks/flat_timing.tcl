@@ -2,7 +2,9 @@ fconfigure stdout -buffering line
 # FLAT DESIGN
 # The cluster's netlist with every tile's own netlist in place, each with the
 # parasitics that sign-off extracted for its level.
+# The result lines name the cluster's sign-off configuration.
 set corner $env(FLAT_CORNER)
+set config $env(FLAT_CONFIG)
 foreach library $env(FLAT_LIBS) {
     read_liberty $library
 }
@@ -20,7 +22,7 @@ foreach tile [get_cells u_tile_*] {
 # delay counts from, one of the top's own, so the port paths are timed
 # against the same clock arrival as in the top's sign-off.
 if {![file readable $env(FLAT_SDC)]} {
-    puts "CHECK twe_cluster.flat_$corner: FAIL not measured: no $env(FLAT_SDC)"
+    puts "CHECK $config.flat_$corner: FAIL not measured: no $env(FLAT_SDC)"
     exit 1
 }
 read_sdc $env(FLAT_SDC)
@@ -52,7 +54,7 @@ foreach {check delay} {setup max hold min} {
     set slack [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
     set between [worst_path $delay -from $registers -to $registers]
     if {$between eq "" || abs($slack) > 1e9} {
-        puts "CHECK twe_cluster.flat_${check}_$corner: FAIL not measured: no timed path between registers"
+        puts "CHECK $config.flat_${check}_$corner: FAIL not measured: no timed path between registers"
         exit 1
     }
     set notes [list [format "NOTE %s between registers %.1f ps, from %s" $check [get_property $between slack] [ends $between]]]
@@ -61,7 +63,7 @@ foreach {check delay} {setup max hold min} {
     foreach {side scope} [list "into an output port" [list -to [all_outputs]] "from an input port" [list -from $inputs]] {
         set path [worst_path $delay {*}$scope]
         if {$path eq ""} {
-            puts "CHECK twe_cluster.flat_${check}_$corner: FAIL not measured: no timed path $side"
+            puts "CHECK $config.flat_${check}_$corner: FAIL not measured: no timed path $side"
             exit 1
         }
         set path_slack [get_property $path slack]
@@ -72,14 +74,14 @@ foreach {check delay} {setup max hold min} {
         }
     }
     if {![regexp {slack \((MET|VIOLATED)\)} $port_report]} {
-        puts "CHECK twe_cluster.flat_${check}_$corner: FAIL not measured: the worst port path was not reported"
+        puts "CHECK $config.flat_${check}_$corner: FAIL not measured: the worst port path was not reported"
         exit 1
     }
 
     if {$slack < 0} {
         set failed 1
     }
-    puts [format "CHECK twe_cluster.flat_%s_%s: %s %.1f >=0 (every path, ports included)" $check $corner \
+    puts [format "CHECK $config.flat_%s_%s: %s %.1f >=0 (every path, ports included)" $check $corner \
         [expr {$slack >= 0 ? "PASS" : "FAIL"}] $slack]
     puts [join $notes \n]
     puts [format "NOTE %s worst port path %.1f ps" $check $port_slack]
@@ -99,7 +101,7 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     }
     set text [with_output_to_variable report [list report_arrival $name -digits 3]]
     if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
-        puts "CHECK twe_cluster.tile_skew_$corner: FAIL not measured: no arrival read at $name"
+        puts "CHECK $config.tile_skew_$corner: FAIL not measured: no arrival read at $name"
         exit 1
     }
     set arrival [expr {($early + $late) / 2.0}]
@@ -112,11 +114,11 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     incr count
 }
 if {$count == 0} {
-    puts "CHECK twe_cluster.tile_skew_$corner: FAIL not measured: no tile register found"
+    puts "CHECK $config.tile_skew_$corner: FAIL not measured: no tile register found"
     exit 1
 }
 set spread [expr {$latest - $earliest}]
-puts [format "CHECK twe_cluster.tile_skew_%s: %s %.1f <=100 (%d registers)" $corner \
+puts [format "CHECK $config.tile_skew_%s: %s %.1f <=100 (%d registers)" $corner \
     [expr {$spread <= 100.0 ? "PASS" : "FAIL"}] $spread $count]
 if {$failed || $spread > 100.0} {
     exit 1

@@ -1,6 +1,6 @@
 set level $env(HANDOFF_LEVEL)
 set corner $env(HANDOFF_CORNER)
-set name "$level.handoff_liberty_$corner"
+set name "$env(HANDOFF_CONFIG).handoff_liberty_$corner"
 
 proc give_up {reason} {
     puts "CHECK $::name: FAIL not measured: $reason"

@@ -7,7 +7,7 @@ set folder $env(HANDOFF_DIR)
 set corner $env(HANDOFF_CORNER)
 set mode $env(HANDOFF_MODE)
 set check [expr {$corner eq "SS" ? "setup" : "hold"}]
-set name "$level.handoff_${check}_${mode}_$corner"
+set name "$env(HANDOFF_CONFIG).handoff_${check}_${mode}_$corner"
 
 proc give_up {reason} {
     puts "CHECK $::name: FAIL not measured: $reason"

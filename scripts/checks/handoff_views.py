@@ -9,6 +9,7 @@ from design_files import is_physical, judge, lef_masters
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--level", required=True)
+parser.add_argument("--config", required=True, help="sign-off configuration that the result lines name")
 parser.add_argument("--folder", required=True, help="the level's hand-off folder")
 parser.add_argument("--ports", required=True, help="the interface document with both port tables")
 parser.add_argument("--layer-map", required=True, help="the platform's KLayout technology")
@@ -29,12 +30,12 @@ def report(name, differences, summary, shown=8):
     for difference in differences:
         print(f"  {name}: {difference}")
     listed = "; ".join(differences[:shown]) + ("; ..." if len(differences) > shown else "")
-    failed |= judge(f"{level}.{name}", not differences, len(differences),
+    failed |= judge(f"{arguments.config}.{name}", not differences, len(differences),
                     f"<=0 ({listed})" if differences else f"<=0 ({summary})")
 
 
 def give_up(name, reason):
-    print(f"CHECK {level}.{name}: FAIL not measured: {reason}")
+    print(f"CHECK {arguments.config}.{name}: FAIL not measured: {reason}")
     sys.exit(1)
 
 

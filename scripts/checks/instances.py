@@ -20,6 +20,7 @@ LAYOUT_CLASSES = [
 ]
 
 parser = argparse.ArgumentParser()
+parser.add_argument("--config", required=True, help="sign-off configuration that the result lines name")
 parser.add_argument("--tile-def", required=True)
 parser.add_argument("--cluster-def", help="the cluster's layout, for the top and cluster counts")
 parser.add_argument("--lef", nargs="+", required=True)
@@ -65,19 +66,19 @@ def report(name, count, planned):
 try:
     masters = lef_masters(arguments.lef)
 except OSError as error:
-    give_up("twe_tile.instances" if not arguments.cluster_def else "twe_cluster.instances", error)
-tile, _, _ = placed_cells(arguments.tile_def, masters, "twe_tile.instances")
+    give_up(f"{arguments.config}.instances", error)
+tile, _, _ = placed_cells(arguments.tile_def, masters, f"{arguments.config}.instances")
 failures = 0
 if not arguments.cluster_def:
-    failures += report("twe_tile.instances", tile, PLANNED["tile"])
+    failures += report(f"{arguments.config}.instances", tile, PLANNED["tile"])
 else:
-    top, classes, macros = placed_cells(arguments.cluster_def, masters, "twe_cluster.instances")
+    top, classes, macros = placed_cells(arguments.cluster_def, masters, f"{arguments.config}.instances")
     tiles = [inst for inst, master in macros if master == "twe_tile"]
     srams = len(macros) - len(tiles)
     cluster = top + srams + len(tiles) * tile
     physical = top - classes["logic"]
     print(f"top: {classes['logic']} logic cells and {physical} physical cells, {top} in all")
     print(f"cluster: {top} top cells, {srams} SRAMs and {len(tiles)} tiles of {tile} instances")
-    failures += report("twe_cluster.top_logic_instances", classes["logic"], PLANNED["top_logic"])
-    failures += report("twe_cluster.instances", cluster, PLANNED["cluster"])
+    failures += report(f"{arguments.config}.top_logic_instances", classes["logic"], PLANNED["top_logic"])
+    failures += report(f"{arguments.config}.instances", cluster, PLANNED["cluster"])
 raise SystemExit(1 if failures else 0)

@@ -1,4 +1,5 @@
 // Latency from tile 0's instruction read to the import written in tile 1's bank.
+// The result name, LATENCY_NAME, comes from a header ahead of this file.
 `timescale 1ns / 1ps
 
 module latency_check;
@@ -132,7 +133,7 @@ module latency_check;
 
     initial begin
         #5000;
-        $display("CHECK twe_cluster.latency: FAIL not measured: time-out");
+        $display("CHECK %s: FAIL not measured: time-out", `LATENCY_NAME);
         $error("time-out");
         $finish;
     end
@@ -148,18 +149,18 @@ module latency_check;
         foreach (write_edges[index])
             $display("import write at edge %0d", write_edges[index]);
         if (refused != 0 || responses != 8) begin
-            $display("CHECK twe_cluster.latency: FAIL not measured: %0d of 8 requests done", responses - refused);
+            $display("CHECK %s: FAIL not measured: %0d of 8 requests done", `LATENCY_NAME, responses - refused);
             $error("program not loaded");
         end else if (read_edges.size() != 1 || write_edges.size() != 1) begin
-            $display("CHECK twe_cluster.latency: FAIL not measured: %0d reads and %0d import writes, expected one each",
+            $display("CHECK %s: FAIL not measured: %0d reads and %0d import writes, expected one each", `LATENCY_NAME,
                      read_edges.size(), write_edges.size());
             $error("no single read and write");
         end else if (entry !== EXPECTED) begin
-            $display("CHECK twe_cluster.latency: FAIL not measured: entry %h written, expected %h", entry, EXPECTED);
+            $display("CHECK %s: FAIL not measured: entry %h written, expected %h", `LATENCY_NAME, entry, EXPECTED);
             $error("wrong import");
         end else begin
             latency = write_edges[0] - read_edges[0];
-            $display("CHECK twe_cluster.latency: %s %0d <=%0d", latency <= LIMIT ? "PASS" : "FAIL", latency, LIMIT);
+            $display("CHECK %s: %s %0d <=%0d", `LATENCY_NAME, latency <= LIMIT ? "PASS" : "FAIL", latency, LIMIT);
             if (latency > LIMIT)
                 $error("latency %0d cycles", latency);
         end

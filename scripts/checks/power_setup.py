@@ -6,6 +6,7 @@ import sys
 import tomllib
 
 parser = argparse.ArgumentParser()
+parser.add_argument("--config", required=True, help="sign-off configuration that the result lines name")
 parser.add_argument("--design", required=True, help="design.json")
 parser.add_argument("--signoff", required=True, help="sign-off configuration that names the macro models")
 parser.add_argument("--block", required=True, help="hardened block whose instances are counted apart")
@@ -18,7 +19,7 @@ output = pathlib.Path(arguments.output)
 
 
 def give_up(reason):
-    print(f"CHECK {design.get('top', 'design')}.power: FAIL not measured: {reason}")
+    print(f"CHECK {arguments.config}.power: FAIL not measured: {reason}")
     sys.exit(1)
 
 

@@ -13,13 +13,14 @@ parser.add_argument("--cells", required=True, help="cell models, for the pin dir
 parser.add_argument("--macros", nargs="*", default=[], help="models or netlists of the macros")
 parser.add_argument("--blocks", nargs="*", default=[], help="instances of hardened blocks, whose nets the block's own file counts")
 parser.add_argument("--list", required=True, help="every signal at x, written here")
+parser.add_argument("--config", required=True, help="sign-off configuration that the result lines name")
 parser.add_argument("--title", required=True)
 parser.add_argument("--depth", type=int, default=2, help="scope levels kept in the summary")
 arguments = parser.parse_args()
 
 
 def give_up(reason):
-    print(f"CHECK twe_cluster.power_unknown: FAIL not measured: {reason}")
+    print(f"CHECK {arguments.config}.power_unknown: FAIL not measured: {reason}")
     sys.exit(1)
 
 

@@ -4,6 +4,7 @@ import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--level", required=True)
+parser.add_argument("--config", required=True, help="sign-off configuration that the result lines name")
 parser.add_argument("--scandef", required=True, help="chain definitions of the netlist that is shifted")
 parser.add_argument("--block-scandef", help="chain definitions of a hardened level inside it")
 parser.add_argument("--count", type=int, required=True)
@@ -14,7 +15,7 @@ arguments = parser.parse_args()
 
 
 def give_up(reason):
-    print(f"CHECK {arguments.level}.scan_shift: FAIL not measured: {reason}")
+    print(f"CHECK {arguments.config}.scan_shift: FAIL not measured: {reason}")
     sys.exit(1)
 
 
@@ -103,7 +104,7 @@ with open(arguments.output, "w") as header:
     header.write(f"`define SCAN_CHAINS {arguments.count}\n")
     header.write(f"`define SCAN_LENGTHS '{{{', '.join(map(str, lengths))}}}\n")
     header.write(f"`define SCAN_INVERTED '{{{', '.join(map(str, inverted))}}}\n")
-    header.write(f"`define SCAN_NAME \"{arguments.level}.scan_shift\"\n")
+    header.write(f"`define SCAN_NAME \"{arguments.config}.scan_shift\"\n")
     header.write(f"`define SCAN_SOURCE \"{arguments.source}\"\n")
     header.write(f"`define SCAN_DUT {arguments.level} dut ({clocks}, .scan_en (scan_en), "
                  f".scan_in (scan_in), .scan_out (scan_out));\n")

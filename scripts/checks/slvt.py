@@ -5,11 +5,11 @@ from design_files import def_components, give_up, is_macro, is_physical, judge, 
 LIMIT = 0.28
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--level", required=True)
+parser.add_argument("--config", required=True, help="sign-off configuration that the result lines name")
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--design", required=True, help="placed or final DEF, or a netlist before placement")
 arguments = parser.parse_args()
-name = f"{arguments.level}.slvt_share"
+name = f"{arguments.config}.slvt_share"
 
 # CELLS OF THE LEVEL
 # Macros and hardened levels are not the level's cells, and taps and fill

@@ -5,7 +5,7 @@ source [file dirname [info script]]/../../flow/lib.tcl
 set target 0.58
 set low [expr {$target - 0.005}]
 set high [expr {$target + 0.08}]
-set name $env(CHECK_LEVEL).utilization
+set name $env(CHECK_CONFIG).utilization
 
 read_lef $env(FLOW_TECH_LEF)
 foreach lef $env(FLOW_CELL_LEFS) {

@@ -56,7 +56,7 @@ def without_bist_line(text):
 
 
 def reworded_scan(text):
-    return re.sub(r"(CHECK twe_tile\.scan_shift: PASS )(\d+)/(\d+)", r"\1\2 of \3", text)
+    return re.sub(rf"(CHECK (?:{re.escape(tile)}|twe_tile)\.scan_shift: PASS )(\d+)/(\d+)", r"\1\2 of \3", text)
 
 
 # The cluster's report gives the other grade's core clock period.
