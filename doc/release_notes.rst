@@ -93,23 +93,26 @@ grade's bench runs every test with the core clock at 1.111 ns.
 After release 1.4
 ~~~~~~~~~~~~~~~~~
 
-The commits after 7f7cfc7 change no RTL, testbench, constraint, layout
-setting, limit or sign-off configuration:
+The commits after 7f7cfc7 change nothing in ``rtl/``, ``tb/``,
+``constraints/`` or ``signoff/``, and no layout script or setting:
 
 =======  ================================================================
 commit   change
 =======  ================================================================
 634f2f4  ``scripts/release_run.sh`` and ``scripts/release_excerpt.py``,
          which run a release and write its excerpt for ``runs/``
-1f946ec  run records release-1.4 and release-1.4-rc2, README, plan note
+1f946ec  run records release-1.4 and release-1.4-rc2 (the earlier record,
+         renamed), rows of the table of runs, README, plan note
 ecd13e3  README and run record corrections
 bfab874  run record correction
-101427e  own check result lines name the sign-off configuration (below);
-         CI runs the tile's own checks and their planted faults at both
+101427e  own check result lines name the sign-off configuration (below),
+         in the checks' scripts, their benches and ``tests/xcheck``; CI
+         runs the tile's own checks and their planted faults at both
          grades
 =======  ================================================================
 
-Later commits change documents only: the short README and these notes.
+Later commits change documents only: the short README, these notes, the
+flow's notes and the checks' notes.
 
 Own check names
 ~~~~~~~~~~~~~~~
@@ -123,7 +126,9 @@ twe_tile_900, placed.def: all rules pass``, ``xcheck twe_cluster_900:
 PASS``). Before that commit the lines gave the level's name, so in run
 release-1.4 and earlier ECO 1's cluster and the grade's cluster both print
 ``twe_cluster.*`` and the grade's tile ``twe_tile.*``, apart from
-abstract_pins, while each read the folders of its own design. The records
+abstract_pins (``twe_tile_900.abstract_pins``), while each read the folders
+of its own design. The floorplan check's and xcheck's verdicts named no
+design (``floorplan check: all rules pass``, ``xcheck: PASS``). The records
 already in ``runs/`` keep their lines as logged. ``make ci`` shows the
 tile's checks failing on their planted faults under the names
 ``twe_tile`` and ``twe_tile_900``.
