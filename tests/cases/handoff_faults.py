@@ -46,11 +46,14 @@ print(f"{target}/cell/final.v: {GATE} is {WEAK}, was {found[0][1]}")
 
 sdc = f"{level}_shift.sdc"
 text = open(os.path.join(source, sdc)).read()
-text, replaced = re.subn(r"^set_case_analysis 1 .*$", "set_case_analysis 1 [get_ports scan_en]", text, flags=re.M)
-if replaced != 1:
-    sys.exit(f"{source}/{sdc}: {replaced} lines of set_case_analysis 1")
+# The shift SDC holds each scan flop's select at 1, so the copy drops those
+# lines and holds the port instead.
+text, replaced = re.subn(r"^set_case_analysis 1 .*\n", "", text, flags=re.M)
+if replaced == 0:
+    sys.exit(f"{source}/{sdc}: no line of set_case_analysis 1")
+text += "set_case_analysis 1 [get_ports scan_en]\n"
 open(copy("held", sdc), "w").write(text)
-print(f"{target}/held/{sdc}: scan_en held at the port")
+print(f"{target}/held/{sdc}: scan_en held at the port in place of {replaced} held selects")
 
 sdc = f"{level}_func.sdc"
 text = open(project_sdc).read()
