@@ -217,15 +217,22 @@ check_faults_cluster_layout:
 	$(call expect_failure,$(CHECK_CONFIG_twe_cluster).top_logic_instances,$(FAULTS_OUT)/top_logic.log,$(call plant,top_logic,$(FAULT_CLUSTER_DEF)) $(call instances_run,twe_cluster) $(FAULT_TILE_DEF) --cluster-def $(FAULTS_OUT)/top_logic.def)
 	$(call expect_failure,$(CHECK_CONFIG_twe_cluster).channels,$(FAULTS_OUT)/channels.log,$(call plant,channels,$(FAULT_CLUSTER_DEF)) CHECK_DEF=$(FAULTS_OUT)/channels.def $(CHANNELS_RUN))
 
+# The fault goes into the tile source that the cluster's sources hold, which
+# for the grade and ECO 1 is the patched copy's.
+LATENCY_TILE_SOURCE = $(call cluster_sources,rtl/twe_tile.sv)
+
 check_faults_latency: SIM_TOP = latency_check
 check_faults_latency: SIM_FILES = $(FAULTS_OUT)/latency/files.f
 check_faults_latency: SIM_LOG = $(FAULTS_OUT)/latency/simulation.log
 check_faults_latency:
 	@$(call require_simulator,$(CHECK_CONFIG_twe_cluster).latency)
 	@mkdir -p $(FAULTS_OUT)/latency
-	@$(CHECK_PYTHON) tests/cases/late_import.py rtl/twe_tile.sv $(FAULTS_OUT)/latency/twe_tile.sv > $(FAULTS_OUT)/latency/plant.log
+	@$(CHECK_PYTHON) tests/cases/late_import.py $(LATENCY_TILE_SOURCE) $(FAULTS_OUT)/latency/twe_tile.sv > $(FAULTS_OUT)/latency/plant.log
 	@$(call latency_name,$(FAULTS_OUT)/latency)
-	@printf '%s\n' $(FAULTS_OUT)/latency/name.svh $(patsubst rtl/twe_tile.sv,$(FAULTS_OUT)/latency/twe_tile.sv,$(LATENCY_FILES)) > $(SIM_FILES)
+	@printf '%s\n' $(FAULTS_OUT)/latency/name.svh \
+	    $(patsubst $(LATENCY_TILE_SOURCE),$(FAULTS_OUT)/latency/twe_tile.sv,$(LATENCY_FILES)) > $(SIM_FILES)
+	@grep -qx '$(FAULTS_OUT)/latency/twe_tile.sv' $(SIM_FILES) \
+	    || { echo "CHECK fault.$(CHECK_CONFIG_twe_cluster).latency: FAIL the faulty tile source is not in $(SIM_FILES)"; exit 1; }
 	$(call expect_failure,$(CHECK_CONFIG_twe_cluster).latency,$(FAULTS_OUT)/latency/check.log,$(SIMULATE_AND_SHOW))
 
 check_faults_scan: SIM_TOP = scan_shift_check
