@@ -109,10 +109,15 @@ bfab874  run record correction
          in the checks' scripts, their benches and ``tests/xcheck``; CI
          runs the tile's own checks and their planted faults at both
          grades
+238dd23  the hand-off checks' bad input ``held`` is planted again; it had
+         stopped at the plant since the shift SDCs hold the scan selects
+78acd33  the latency check's bad input at the grade and ECO 1 goes into the
+         sources that their run reads; the grade's run had simulated the
+         unchanged tile and was not measured
 =======  ================================================================
 
-Later commits change documents only: the short README, these notes, the
-flow's notes and the checks' notes.
+The other commits change documents and run records only: the short README,
+these notes, the flow's and the checks' notes, and run check-names-1.
 
 Own check names
 ~~~~~~~~~~~~~~~
@@ -131,7 +136,12 @@ of its own design. The floorplan check's and xcheck's verdicts named no
 design (``floorplan check: all rules pass``, ``xcheck: PASS``). The records
 already in ``runs/`` keep their lines as logged. ``make ci`` shows the
 tile's checks failing on their planted faults under the names
-``twe_tile`` and ``twe_tile_900``.
+``twe_tile`` and ``twe_tile_900``. Run check-names-1 ran the own checks of
+the four handed-off designs at 101427e on run release-1.4's build: each of
+the 114 lines names its design, and with the level's name put back they
+equal release-1.4's one for one. The bad inputs of the grade's tile and
+cluster failed under the grade's names there, once the two generators above
+were mended.
 
 Release 1.3
 -----------

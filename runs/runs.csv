@@ -60,3 +60,7 @@ release-1.4,twe_tile,signoff,53.5,0.0,10.2,0,0,3991.9,make signoff RELEASE=1 fro
 release-1.4,twe_cluster_eco1,signoff,135.8,0.0,7.0,0,0,4296.7,make signoff RELEASE=1 at 7f7cfc7; SIGNOFF PASS under the release bars; final.def as release-1.3; every own check passes; release 1.2 cluster also SIGNOFF PASS
 release-1.4,twe_tile_900,signoff,45.5,0.0,8.2,0,0,4009.6,make signoff RELEASE=1 at 7f7cfc7; SIGNOFF PASS under the release bars; every own check passes; final.def as release-1.4-rc2
 release-1.4,twe_cluster_900,signoff,81.1,0.0,5.8,0,0,4185.4,make signoff RELEASE=1 at 7f7cfc7; SIGNOFF PASS under the release bars; every own check passes; flat setup +81.5 ps hold +5.8 ps; final.def as release-1.4-rc2
+check-names-1,twe_tile,own checks,,,,,,,own checks at 101427e on the build of release-1.4; 23 result lines as release-1.4's; each names twe_tile
+check-names-1,twe_tile_900,own checks,,,,,,,own checks at 101427e on the build of release-1.4; 24 result lines as release-1.4's; each names twe_tile_900; bad inputs rejected (hand-off generator mended in 238dd23)
+check-names-1,twe_cluster_eco1,own checks,,,,,,,own checks at 101427e on the build of release-1.4; 33 result lines as release-1.4's; each names twe_cluster_eco1
+check-names-1,twe_cluster_900,own checks,,,,,,,own checks at 101427e on the build of release-1.4; 34 result lines as release-1.4's; each names twe_cluster_900; bad inputs rejected (latency input mended in 78acd33)
