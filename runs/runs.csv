@@ -41,7 +41,7 @@ record-1.2,twe_cluster,signoff,135.6,0.0,7.0,0,0,4285.4,whole run with --record 
 crosstalk-3,twe_tile,crosstalk bound,7.6,,2.0,,,3991.9,extraction as sign-off's; hold margin 5 ps; upper clock nets at four times the spacing; threshold voltage ECO of 806 cells and hold repair under the bound of 313 cells; bound on the sign-off SPEF of record-1.2; PASS
 crosstalk-3,twe_cluster,crosstalk bound,8.1,,2.0,,,4285.4,extraction as sign-off's; hold margin 5 ps; upper clock nets at four times the spacing; threshold voltage ECO of 34 cells and hold repair under the bound of 253 cells; bound on the sign-off SPEF of record-1.2; PASS
 release-1.2,twe_tile,signoff,53.5,0.0,10.2,0,0,3991.9,make signoff RELEASE=1 from a clean clone at bb21745; SIGNOFF PASS under the release bars
-release-1.2,twe_cluster,signoff,135.6,0.0,7.0,0,0,4285.4,make signoff RELEASE=1 from a clean clone at bb21745; SIGNOFF PASS under the release bars; every own check passes, the crosstalk bound among them
+release-1.2,twe_cluster,signoff,135.6,0.0,7.0,0,0,4285.4,"make signoff RELEASE=1 from a clean clone at bb21745; SIGNOFF PASS under the release bars; every own check passes, the crosstalk bound among them"
 eco-1,twe_cluster_eco1,signoff,135.8,0.0,7.0,0,0,4296.7,functional ECO 1 on the release 1.2 cluster at 5ebd502; 248 cells added; 900 nets rerouted; no start cell moved; SIGNOFF PASS with --record; bound setup 8.1 and hold 2.0
 release-1.3,twe_tile,signoff,53.5,0.0,10.2,0,0,3991.9,make signoff RELEASE=1 from a clean clone at 9a1b7a6; SIGNOFF PASS under the release bars; layout of release-1.2
 release-1.3,twe_cluster_eco1,signoff,135.8,0.0,7.0,0,0,4296.7,make signoff RELEASE=1 from a clean clone at 9a1b7a6; ECO 1 SIGNOFF PASS under the release bars with its frozen check and targets met; every own check passes; release 1.2 cluster also SIGNOFF PASS
