@@ -54,8 +54,8 @@ The SDCs of the folder are plain SDC, written by ``make handoff`` from the
 project's constraints on the final layout with sign-off's parasitics. Each
 port delay counts from the clock arrival at a named register, the one
 nearest the mean arrival at SS and FF (``-reference_pin``), and the files
-source nothing. The registers are listed in the project's checks notes
-(``scripts/checks/README.rst``).
+source nothing. The registers are listed in *Project checks*, section
+Hand-off views.
 
 * The shift SDC holds only the scan flops' ``SE`` pins at 1 (every ``SE``
   pin of an ``SDF*`` cell), not the ``scan_en`` port. The clock gates' ``SE``

@@ -1,13 +1,13 @@
 Release notes
 =============
 
-These notes hold the detail behind the README: what each release changed,
-the 900 MHz grade, ECO 1's frozen check, how the power ratios and the
-estimates are measured, and every known limitation in full. The README
-keeps the status, the targets against their results and one line for each
-limitation. Each release is named by its commit, since tags do not travel
-with the repository, and each stays buildable from its commit. The run
-records in ``runs/`` hold the reports' excerpts.
+The timing-window evaluator cluster is released as a hardened tile and a
+top with 18 SRAMs, in two speed grades of the same function and floorplan.
+Each release is named by its commit, since tags do not travel with the
+repository, and each stays buildable from its commit. Each release run has
+a record in ``runs/`` with the reports' excerpts. We keep here what each
+release changed, how the figures are measured and every known limitation
+in full.
 
 Release 1.4
 -----------
@@ -100,20 +100,22 @@ The commits after 7f7cfc7 change nothing in ``rtl/``, ``tb/``,
 commit   change
 =======  ================================================================
 634f2f4  ``scripts/release_run.sh`` and ``scripts/release_excerpt.py``,
-         which run a release and write its excerpt for ``runs/``
-1f946ec  run records release-1.4 and release-1.4-rc2 (the earlier record,
-         renamed), rows of the table of runs, README, plan note
+         which run a release and write its excerpt for ``runs/``; the
+         earlier release record renamed release-1.4-rc2
+1f946ec  run records release-1.4 and release-1.4-rc2, rows of the table of
+         runs, README, plan note
 ecd13e3  README and run record corrections
 bfab874  run record correction
 101427e  own check result lines name the sign-off configuration (below),
-         in the checks' scripts, their benches and ``tests/xcheck``; CI
-         runs the tile's own checks and their planted faults at both
-         grades
-238dd23  the hand-off checks' bad input ``held`` is planted again; it had
-         stopped at the plant since the shift SDCs hold the scan selects
+         in the checks' scripts, their benches, their make recipes and
+         ``tests/xcheck``; the notes generator and the release excerpt read
+         either naming; CI runs the tile's layout checks and their planted
+         faults at both grades
+238dd23  the hand-off checks' bad input ``held`` is planted again; its
+         generator had stopped since the shift SDCs hold the scan selects
 78acd33  the latency check's bad input at the grade and ECO 1 goes into the
-         sources that their run reads; the grade's run had simulated the
-         unchanged tile and was not measured
+         sources that their run reads (make recipe); the grade's run had
+         simulated the unchanged tile and was not measured
 =======  ================================================================
 
 The other commits change documents and run records only: the short README,
@@ -140,7 +142,7 @@ tile's checks failing on their planted faults under the names
 the four handed-off designs at 101427e on run release-1.4's build: each of
 the 114 lines names its design, and with the level's name put back they
 equal release-1.4's one for one. The bad inputs of the grade's tile and
-cluster failed under the grade's names there, once the two generators above
+cluster failed under the grade's names there, once the two bad inputs above
 were mended.
 
 Release 1.3

@@ -21,8 +21,9 @@ are in ``check-names-1.txt``.
 Result
 ------
 
-The run printed 114 result lines, as run release-1.4 did, and every one
-passes. With the configuration's name put back to the level's and the
+The run printed 114 result lines (105 CHECK lines, 7 floorplan check
+verdicts and 2 xcheck verdicts), as many as run release-1.4's excerpt
+holds, and every one passes. With the configuration's name put back to the level's and the
 loading and timing seconds left out, the 114 lines equal release-1.4's one
 for one, so no figure moved. Each line names the design that it judged:
 
