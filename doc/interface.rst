@@ -102,7 +102,8 @@ net. The rules below are exact, and the reference model follows them.
   L be the largest input min and E the smallest input max over the
   taking-part pins, both taken from the input windows before the pin delays.
   The glitch flag is set when L - E is greater than the tile's glitch
-  threshold (L - E taken as a signed number).
+  threshold, with L - E taken as a signed number and the threshold as an
+  unsigned one, 0 to 2047. A negative L - E therefore never sets the flag.
 * A hazard record is produced for an eval slot when any flag is set.
 
 Worked example for the glitch rule: pin 0 [100, 110] with every delay 40, pin 1
@@ -190,7 +191,8 @@ address        access  meaning
 0x000-0x0FF    RW      state entry: bits 7:6 bank, bits 5:0 index. An index at
                        or above BANK_DEPTH reads zero and ignores writes.
 0x100-0x103    RW      capture edge time 0 to 3 (bits 10:0), reset 0
-0x104          RW      glitch threshold (bits 10:0), reset 0
+0x104          RW      glitch threshold (bits 10:0, unsigned, 0 to 2047),
+                       reset 0
 0x105          RO      BANK_DEPTH
 others         RW      read zero, writes ignored
 =============  ======  ======================================================
@@ -227,13 +229,19 @@ host_clk               in    1                host link clock, 625 MHz,
                                               asynchronous to clk
 rst_n                  in    1      async     core reset, active low
 host_rst_n             in    1      async     host link reset, active low
-host_rx_valid          in    1      host_clk  a packet beat is offered
+host_rx_valid          in    1      host_clk  a packet beat is offered; the
+                                              host may lower it before the
+                                              beat is taken
 host_rx_data           in    128    host_clk  the beat
 host_rx_ready          out   1      host_clk  the beat is taken when valid and
                                               ready are both high
-host_tx_valid          out   1      host_clk  a packet beat is offered
+host_tx_valid          out   1      host_clk  a packet beat is offered; once
+                                              high, it and host_tx_data hold
+                                              until the beat is taken
 host_tx_data           out   128    host_clk  the beat
-host_tx_ready          in    1      host_clk  the host takes it
+host_tx_ready          in    1      host_clk  the host takes it; the beat is
+                                              taken when valid and ready are
+                                              both high
 nbr_stop_req_in        in    1      clk       a neighbour asks this cluster to
                                               stop
 nbr_stop_ack_out       out   1      clk       this cluster has drained
@@ -263,11 +271,18 @@ bits       field
 others     zero
 =========  ==============================================================
 
+Fields that an opcode does not use are ignored: the tile of a register
+access, START or STOP, the slot field of START and STOP, and the data of a
+read, for example.
+
 ===========  =======  ========================================================
 opcode       name     action
 ===========  =======  ========================================================
 0x01         IWRITE   write data to the tile's instruction SRAM at slot
-0x02         DWRLO    hold data as bits 63:0 of the tile's delay word at slot
+0x02         DWRLO    hold data as bits 63:0 of the tile's delay word at slot.
+                      The held half is kept across other requests until the
+                      next DWRLO replaces it, or a DWRHI or either reset
+                      releases it.
 0x03         DWRHI    if the held half is for the same tile and slot, write
                       {data, held half} to the delay SRAM at slot; otherwise
                       nothing is written and the response is an error. Either
@@ -290,13 +305,16 @@ bits       field
 103:96     the request's tag
 63:0       read data for TREAD and RREAD, the reason for a refusal, else
            zero
+others     zero
 =========  ==============================================================
 
 Refusal reasons: 1 the cluster is busy, 2 unknown opcode, 3 the first half of
 a delay word is missing. While the cluster is busy (STATUS bit 1), IWRITE,
 DWRLO, DWRHI, TWRITE, RWRITE (except to NBR_CTRL, and from revision 1 on
-to HAZARD_COUNT and PERF), a TREAD of a state entry, and START are refused. RREAD and a TREAD of a tile register are
-done at any time. STOP is always done.
+to HAZARD_COUNT and PERF), a TREAD of a state entry, and START are refused
+with reason 1, a DWRHI whether or not its first half is held. RREAD and a
+TREAD of any tile address from 0x100 up are done at any time. STOP is always
+done.
 
 A hazard beat carries 0x82 at 127:120 and the record at 63:0. Hazard beats and
 response beats interleave in any order.
@@ -325,7 +343,8 @@ address     name          access  meaning
 0x0B        BIST_RESULT   RO      0 done, 1 failed, 6:2 first failing SRAM
                                   (0 to 7 instruction SRAMs by tile, 8 to
                                   15 delay SRAMs by tile, 16 and 17 the
-                                  logs), 15:8 its address
+                                  logs), 15:8 its address; 6:2 and 15:8
+                                  read zero unless the BIST failed
 0x0C        HAZARD_COUNT  RC      31:0 records written to the logs
 0x0D        PERF          RC      31:0 eval slots issued, summed over the
                                   tiles; 63:32 cycles in which the run
@@ -345,7 +364,8 @@ request or this cluster's acknowledge is high. Bit 3 is a registered copy of
 the hazard reservation's pause while the run command is set.
 
 Writes to read-only or unknown addresses are answered done and ignored, and
-reads of unknown addresses return zero. The BIST leaves the SRAM contents
+reads of unknown addresses return zero. Bits outside a register's fields are
+ignored on a write and read as zero. The BIST leaves the SRAM contents
 undefined, so the program is loaded again after it. State entries reset to
 zero with the core reset.
 BIST_CTRL reads zero. A TWRITE response carries zero data. A DWRHI refused
@@ -366,6 +386,8 @@ From revision 1 on (CONFIG bits 15:12 = 1):
   counts in the middle of a run.
 * The cycle of the clear is the ``clk`` cycle in which the cluster executes
   the write, the same cycle in which a write to a RW register takes effect.
+  A read executes in the cycle after the decoder takes its request, and a
+  write, START or STOP one cycle later.
   After a clear, a count holds exactly the events of the cycles after that
   cycle: eval slots issued, cycles with the run command set, and records
   written to a log. Events in the cycle of the clear itself are dropped.
@@ -400,7 +422,8 @@ Run control
 
 * START sets the run command. Issue then proceeds one slot a cycle in every
   tile of RUN_MASK, from NEXT_SLOT up to END_SLOT, then from START_SLOT with
-  PASS_COUNT one higher.
+  PASS_COUNT one higher. With RUN_MASK zero the slot counter and the pass
+  count run as usual and no tile issues.
 * When the slot at END_SLOT is issued and PASS_LIMIT is not zero and the new
   PASS_COUNT equals PASS_LIMIT, the run command clears after that slot.
 * If NEXT_SLOT lies beyond END_SLOT, the slot counter counts up, wraps from
@@ -465,8 +488,9 @@ must be held low for at least 8 cycles of its own clock.
   sent after a reset.
 * The first beat offered after host_rx_ready rises is taken and answered
   normally.
-* Either reset alone starts both sides of the link from any state, so
-  power-up needs only one of them.
+* Either reset alone starts both sides of the link from any state. Power-up
+  needs ``rst_n``: ``host_rst_n`` alone starts only the link, and the core
+  keeps its power-up state.
 
 Reset timing of the link, in cycles after the later reset pin rises:
 
@@ -549,7 +573,7 @@ running cluster       any request while busy  IWRITE, DWRLO, DWRHI, TWRITE, a   
                                               state TREAD, RWRITE other than
                                               NBR_CTRL, and START are refused
                                               (reason 1) and change nothing.
-                                              RREAD, a tile register TREAD,
+                                              RREAD, a TREAD from 0x100 up,
                                               STOP and NBR_CTRL are done.
 tile registers        TREAD or TWRITE, a      A read is done and the slot uses  test=directed,seed=8
                       checked slot at E3      the value as before. A write is

@@ -168,9 +168,13 @@ evaluations a second (8 tiles)    4.5 billion  6.8 billion
 
 With eight entries, full rate holds while each tile's FIFO holds at most two
 records, which the arbiter keeps when hazards are sparse. The arbiter writes
-one record a cycle into the logs, and the logs take up whatever the host link
-has not yet sent, but only until both (256 records each) are full. The rate
-that holds over a long run is therefore the host link's, which sends one
+one record a cycle into the log being filled, and only that log takes up what
+the host link has not yet sent, since the logs swap only when the drained log
+is empty (the interface note, section Hazard logs). Once the log being filled
+holds 256 records the arbiter holds, the FIFOs fill and issue pauses, whatever
+the drained log still holds. The logs then hold between 256 and 512 records,
+depending on what the drained log has left to send. The rate that holds over
+a long run is therefore the host link's, which sends one
 record per beat of ``host_clk`` while ``host_tx_ready`` stays high. Full rate
 holds in the long run while the cluster averages under 625 / 850 = 0.74
 hazard records per cycle of ``clk`` at 850 MHz, and under 625 / 900 = 0.69
@@ -246,16 +250,18 @@ For a reset of one domain, counted in cycles of that domain's clock:
 
 * up to 3 edges for the two-flop synchronizer, one of which may be lost to
   metastability,
-* 1 edge for the per-tile reset register,
+* 1 edge for the per-tile reset register in the top,
+* 1 edge for the tile's port register on its ``rst_n`` pin, since every tile
+  port is registered next to its pin,
 * 1 edge for the tile's registers, which the root gate clocks while
   ``rst_n`` is low.
 
-Every core register is cleared 5 edges after ``rst_n`` falls. We require at
-least 8 cycles of the reset's own clock for the synchronizers and pipelines,
-which leaves 3 edges of margin. The other domain sees the reset through its
-own two-flop synchronizer within 3 of its edges (4.8 ns of ``host_clk`` for a
-core reset, 3.5 ns of ``clk`` for a host reset), well inside 8 cycles of
-either clock (9.4 ns and 12.8 ns).
+Every core register is cleared by the sixth edge after ``rst_n`` falls. We
+require at least 8 cycles of the reset's own clock for the synchronizers and
+pipelines, which leaves 2 edges of margin. The other domain sees the reset
+through its own two-flop synchronizer within 3 of its edges (4.8 ns of
+``host_clk`` for a core reset, 3.5 ns of ``clk`` for a host reset), well
+inside 8 cycles of either clock (9.4 ns and 12.8 ns).
 
 The host link's reset sequence runs on its own once a reset pin has been
 seen, so it does not lengthen the pin's minimum. After the later pin rises,
@@ -665,8 +671,9 @@ resets              each reset alone at its minimum length in mid-traffic,
                     access in the first cycle after each reset
 neighbour           a neighbour's stop while running, STOP while stopped by
                     the neighbour, and ``NBR_CTRL`` with ``nbr_stop_ack_in``
-log_backpressure    ``host_tx_ready`` held low until both logs fill, every
-                    record counted out
+log_backpressure    ``host_tx_ready`` held low for the first 3,000 cycles of
+                    a run, by which time the log being filled is full and
+                    issue has paused, then every record counted out
 bist                the March test passing on good models, then failing at
                     the right SRAM and address with a stuck bit set through
                     a package variable of the testbench
@@ -854,12 +861,13 @@ hazard records per ``clk`` cycle, long run     under 0.74    under 0.69
 =============================================  ============  ============
 
 A program that flags a hazard on one evaluation in ten exceeds both. With
-eight tiles issuing it makes 0.8 records a cycle, and at 900 MHz the two
-logs are full after about 4,800 cycles. Issue then follows the link's 625
-million records a second, about 6.25 billion evaluations a second. The
-workload run makes 0.125 records a cycle and stays well below either limit,
-so it does not show this. The bench run log_backpressure fills both logs by
-holding ``host_tx_ready`` low.
+eight tiles issuing it makes 0.8 records a cycle, and issue pauses once the
+log being filled holds 256 records (section Issue rate and hazard
+reservation). Issue then follows the link's 625 million records a second,
+about 6.25 billion evaluations a second. The workload run makes 0.125
+records a cycle and stays well below either limit, so it does not show this.
+The bench run log_backpressure holds ``host_tx_ready`` low long enough for
+the log being filled to fill and issue to pause.
 
 Area and utilization
 ~~~~~~~~~~~~~~~~~~~~
