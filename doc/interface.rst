@@ -407,15 +407,16 @@ Revisions
 CONFIG bits 15:12 give the design's revision, so that host software can tell
 whether the counter clears are there.
 
-========  ==================  ===========================================
-revision  release             change
-========  ==================  ===========================================
-0         up to release 1.2   no counter clears: writes to HAZARD_COUNT
-                              and PERF are ignored, and refused while busy
-1         ECO 1 (release 1.3) counter clears (Counter clears), and writes
-                              to HAZARD_COUNT and PERF done while busy;
-                              nothing else changes
-========  ==================  ===========================================
+========  ===================  ==========================================
+revision  release              change
+========  ===================  ==========================================
+0         up to release 1.2    no counter clears: writes to HAZARD_COUNT
+                               and PERF are ignored, and refused while
+                               busy
+1         ECO 1 (release 1.3)  counter clears (Counter clears), and writes
+                               to HAZARD_COUNT and PERF done while busy;
+                               nothing else changes
+========  ===================  ==========================================
 
 Run control
 -----------
