@@ -213,10 +213,10 @@ runs are those of the plan, section Verification.
        record per 625 MHz beat, 0.69 records per core cycle at 900 MHz
        (0.74 at 850 MHz) less response beats, and not by the logs. With
        hazards on 10% of evaluations the cluster makes 0.8 records a cycle,
-       the two logs fill in about 4,800 cycles and issue falls to about
-       6.25 billion evaluations a second, under 7.2 billion. The workload
-       run (0.125 records a cycle) does not show it, and the plan's bound of
-       one record a cycle was wrong at both grades.
+       issue pauses once the log being filled holds 256 records, and issue
+       falls to about 6.25 billion evaluations a second, under 7.2 billion.
+       The workload run (0.125 records a cycle) does not show it, and the
+       plan's bound of one record a cycle was wrong at both grades.
      - medium
      - The plan states the long-run condition at each grade. The grade's
        bench runs every test with the core clock at 1.111 ns, so the
