@@ -93,8 +93,9 @@ grade's bench runs every test with the core clock at 1.111 ns.
 After release 1.4
 ~~~~~~~~~~~~~~~~~
 
-The commits after 7f7cfc7 change nothing in ``rtl/``, ``tb/``,
-``constraints/`` or ``signoff/``, and no layout script or setting:
+The commits after 7f7cfc7 change nothing in ``rtl/``, ``constraints/`` or
+``signoff/``, no layout script or setting, and in ``tb/`` one comment and
+one failure message:
 
 =======  ================================================================
 commit   change
@@ -116,6 +117,10 @@ bfab874  run record correction
 78acd33  the latency check's bad input at the grade and ECO 1 goes into the
          sources that their run reads (make recipe); the grade's run had
          simulated the unchanged tile and was not measured
+7ed21f0  the bench run log_backpressure's comment and the failure message
+         of its record count say that issue pauses once the log being
+         filled is full and that the count covers the whole run; the check
+         is unchanged; design review DR-10 says the same
 =======  ================================================================
 
 The other commits change documents and run records only: the short README,
