@@ -139,11 +139,8 @@
     endtask
 
     // LOG BACKPRESSURE
-    // The host takes nothing for the first 3,000 cycles of the run. The logs swap only when the
-    // drained log is empty, so once the log being filled holds LOG_DEPTH records the arbiter
-    // holds, the tile FIFOs fill and issue pauses, whatever the drained log still holds. Then
-    // the host takes every beat and every record must come out exactly once. The record count
-    // below covers every record of the run's four passes, not only those held at the pause.
+    // The host takes nothing until both logs, the tile FIFOs and the link are full and issue
+    // has stalled; then every record must come out exactly once.
     task automatic run_log_backpressure();
         program_settings_t settings = default_settings();
         bit [63:0] perf;
@@ -172,8 +169,7 @@
         ready_mode = READY_ALWAYS;
         finish_and_compare();
         if (received.size() < 2 * LOG_DEPTH + 8 * HZ_FIFO_DEPTH)
-            fail($sformatf("only %0d records in the whole run, fewer than both logs and the tile FIFOs hold together",
-                           received.size()));
+            fail($sformatf("only %0d records, too few to fill both logs and the FIFOs", received.size()));
 
         // PERF counts a cycle with the run command set whether or not a slot issues, so the
         // stall shows as run cycles well beyond the slots issued
