@@ -139,8 +139,10 @@
     endtask
 
     // LOG BACKPRESSURE
-    // The host takes nothing until both logs, the tile FIFOs and the link are full and issue
-    // has stalled; then every record must come out exactly once.
+    // The host takes nothing for the first 3000 cycles. The logs swap only when the drained log
+    // is empty, so issue pauses once the log being filled is full and the tile FIFOs behind it
+    // have filled. Then every record must come out exactly once, and the record count covers
+    // the whole run.
     task automatic run_log_backpressure();
         program_settings_t settings = default_settings();
         bit [63:0] perf;
@@ -169,7 +171,8 @@
         ready_mode = READY_ALWAYS;
         finish_and_compare();
         if (received.size() < 2 * LOG_DEPTH + 8 * HZ_FIFO_DEPTH)
-            fail($sformatf("only %0d records, too few to fill both logs and the FIFOs", received.size()));
+            fail($sformatf("only %0d records in the whole run, fewer than both logs and the FIFOs hold",
+                           received.size()));
 
         // PERF counts a cycle with the run command set whether or not a slot issues, so the
         // stall shows as run cycles well beyond the slots issued
