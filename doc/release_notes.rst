@@ -93,11 +93,10 @@ grade's bench runs every test with the core clock at 1.111 ns.
 After release 1.4
 ~~~~~~~~~~~~~~~~~
 
-The commits after 7f7cfc7 change nothing in ``rtl/``, ``tb/``,
-``constraints/`` or ``signoff/``, and no layout script or setting. The
-bench is locked as released: commit 7ed21f0 changed a comment and a failure
-message in ``tb/``, and commit 5a33757 put the file back (section Known
-limitations, Verification).
+The commits after 7f7cfc7 change nothing in ``rtl/``, ``constraints/``
+or ``signoff/``, and no layout script or setting. ``tb/`` is commit
+0e13c44's testbench, with the comment and failure message of the bench run
+``log_backpressure`` as the locked bench holds them.
 
 =======  ================================================================
 commit   change
@@ -119,6 +118,10 @@ bfab874  run record correction
 78acd33  the latency check's bad input at the grade and ECO 1 goes into the
          sources that their run reads (make recipe); the grade's run had
          simulated the unchanged tile and was not measured
+cefad82  ``tb/twe_tb_runs.svh`` as the locked bench holds it: the bench run
+         ``log_backpressure``'s comment and its record count's failure
+         message say that issue pauses once the log being filled is full;
+         the check is unchanged
 =======  ================================================================
 
 The other commits change documents and run records only: the short README,
@@ -308,16 +311,6 @@ Verification
   counts for coverage and mutants but not at a release and not on the
   netlists. Under the release bars the two remain survivors (control 90%
   against 70%, run bench-closure-1).
-* The bench run ``log_backpressure``'s comment says that the host takes
-  nothing until both logs, the tile FIFOs and the link are full, and the
-  failure message of its record count says "too few to fill both logs and
-  the FIFOs". Under the swap rule (interface note, section Hazard logs)
-  issue pauses once the log being filled holds 256 records, whatever the
-  drained log still holds, as the plan (section Issue rate and hazard
-  reservation) and design review DR-10 say. The count of at least 576
-  records passes because it counts every record of the run's four passes.
-  The comment and the message stand as released, since the bench is
-  locked.
 * Five branches of the link's reset sequence and of the decoder can be
   reached by no input that keeps the minimum reset lengths. The interface
   note (section Resets) settles why, and the cluster's configuration
